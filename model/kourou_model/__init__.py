@@ -1,0 +1,1 @@
+# Kourou-RSD reference model
