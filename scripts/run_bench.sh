@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Build the top-level testbench once and run every bench run
+#
+# Usage: scripts/run_bench.sh [run name ...]
+# RTL_FILES replaces the RTL file list and CASES_DIR the scenario folder (both optional).
+set -u
+cd "$(dirname "$0")/.."
+
+PERIOD_NS=8.695
+OUT=build/tb
+mkdir -p "$OUT/logs"
+
+RUNS=(
+  "+test=workload"
+  "+test=latency"
+  "+test=depths +seed=3"
+  "+test=lengths +seed=4"
+  "+test=review +seed=5"
+  "+test=registers +seed=6"
+  "+test=resets_core +seed=7"
+  "+test=resets_register +seed=8"
+  "+test=resets_both +seed=9"
+  "+test=resets_transfer +seed=10"
+  "+test=resets_read +seed=11"
+)
+
+# RTL in tool order: package first, then the rest alphabetically
+if [ -n "${RTL_FILES:-}" ]; then
+  read -r -a rtl <<< "$RTL_FILES"
+else
+  rtl=(rtl/rsd_pkg.sv)
+  for f in $(ls rtl/*.sv | sort); do
+    [ "$f" = rtl/rsd_pkg.sv ] || rtl+=("$f")
+  done
+fi
+
+# kit models of the cells and SRAM macros
+pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+models=(
+  "$pdk/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$pdk/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+  "$pdk/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+
+# build, with a compiler cache where one is installed
+command -v ccache > /dev/null && export OBJCACHE=ccache
+echo "building the bench in $OUT/obj"
+if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kourou_rsd_tb \
+    -Mdir "$OUT/obj" -o kourou_rsd_tb "${rtl[@]}" "${models[@]}" tb/kourou_rsd_tb.sv \
+    > "$OUT/logs/build.log" 2>&1; then
+  grep -E "%Error" "$OUT/logs/build.log" | head -20
+  echo "build failed, see $OUT/logs/build.log"
+  echo "0 passed, ${#RUNS[@]} failed"
+  exit 1
+fi
+
+# select runs by name when names are given
+selected=()
+for run in "${RUNS[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  if [ $# -eq 0 ]; then
+    selected+=("$run")
+  else
+    for want in "$@"; do
+      case "$name" in "$want"|"test=$want"|"test=$want,"*) selected+=("$run") ;; esac
+    done
+  fi
+done
+
+# run
+extra=()
+[ -n "${CASES_DIR:-}" ] && extra+=("+cases=$CASES_DIR")
+passed=0
+failed=0
+for run in "${selected[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$OUT/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$OUT/obj/kourou_rsd_tb" $run "${extra[@]}" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- \|^$' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep "^FIGURE" "$log" | sed "s/^/  $name: /"
+  printf '%-32s %6.1f s  %s\n' "$name" "$seconds" "$last"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
