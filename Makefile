@@ -1,0 +1,126 @@
+# Kourou-RSD build
+
+TOP := kourou_rsd
+FLOW := build/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# RTL in tool order: the package first, then the rest by name
+RTL_FILES ?= rtl/rsd_pkg.sv $(sort $(filter-out rtl/rsd_pkg.sv,$(wildcard rtl/*.sv)))
+
+export SYNTH_DIR := $(FLOW)/synth
+export FLOORPLAN_DIR := $(FLOW)/floorplan
+export SCAN_DIR := $(FLOW)/scan
+export PDN_DIR := $(FLOW)/pdn
+export PLACE_DIR := $(FLOW)/place
+export RTL_FILES
+
+.PHONY: all synth floorplan scan pdn place ci ci-flow check-floorplan check-floorplan-test early clean-flow \
+  model-test function FORCE
+
+all: place
+
+# Content stamps
+# A stage's stamp holds the sha256 of its inputs and is rewritten only when that
+# sum changes, so a stage is redone when the content of an input changes and
+# never for a date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(1)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $(dir $@) inputs changed"; fi
+endef
+
+# Run one stage with its log and run time
+define run_stage
+	@echo "flow: $(1)"
+	@start=$$SECONDS; $(2) 2>&1 | tee $(dir $@)$(1).log; \
+	  echo "$(1) $$((SECONDS - start)) s" | tee $(dir $@)runtime.txt
+	@[ -e $(basename $@).first$(suffix $@) ] || cp $@ $(basename $@).first$(suffix $@)
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@for file in $(RTL_FILES); do [ -f $$file ] || { echo "flow: missing RTL file $$file"; exit 1; }; done
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Floorplan with macros and pins
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/kit.tcl flow/floorplan.tcl)
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call run_stage,floorplan,$(OPENROAD) -exit -no_init flow/floorplan.tcl)
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+# Scan flop replacement, ahead of the power grid
+$(SCAN_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/$(TOP).odb flow/kit.tcl flow/scan.tcl)
+
+$(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha256
+	$(call run_stage,scan,$(OPENROAD) -exit -no_init flow/scan.tcl)
+
+scan: $(SCAN_DIR)/$(TOP).odb
+
+# Power grid
+$(PDN_DIR)/inputs.sha256: $(SCAN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(SCAN_DIR)/$(TOP).odb flow/kit.tcl flow/pdn.tcl)
+
+$(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha256
+	$(call run_stage,pdn,$(OPENROAD) -exit -no_init flow/pdn.tcl)
+
+pdn: $(PDN_DIR)/$(TOP).odb
+
+# Global and detailed placement
+$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(PDN_DIR)/$(TOP).odb flow/kit.tcl flow/place.tcl constraints/func.sdc)
+
+$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha256
+	$(call run_stage,place,$(OPENROAD) -exit -no_init flow/place.tcl)
+
+place: $(PLACE_DIR)/$(TOP).odb
+
+# Checks of the placed design
+check-floorplan: $(PLACE_DIR)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
+
+# Show that the check rejects a cell in the keep-out
+check-floorplan-test:
+	@mkdir -p $(FLOW)
+	@echo "check-floorplan-test: a cell in the keep-out must fail the check"
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py tests/cases/floorplan_bad/kourou_rsd.def > $(FLOW)/floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-test: FAIL the broken floorplan passed"; exit 1; fi
+	@grep -F -f tests/cases/floorplan_bad/expected.txt $(FLOW)/floorplan_bad.log || \
+	  { echo "check-floorplan-test: FAIL the check did not name the cell in the keep-out"; exit 1; }
+	@echo "check-floorplan-test: PASS"
+
+early: $(PLACE_DIR)/$(TOP).odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).odb --out $(FLOW)/early
+
+ci-flow: place check-floorplan check-floorplan-test
+
+# Model tests
+model-test:
+	python3 model/run_tests.py
+
+# Sign-off of the function: lock, design, bench and mutants
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function
+
+ci: model-test function ci-flow early
+
+clean-flow:
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early
+
+FORCE:
