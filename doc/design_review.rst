@@ -1,0 +1,165 @@
+=========================
+Kourou-RSD design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only
+the requirements and the plan. Each worked concrete cases through the design step by step
+(ordinary operation, limits, errors and mode changes, and the budgets), recomputed its
+budgets and reported only faults that a failing case could show. The plan was then fixed.
+A second review of the fixed rules, made the same way, found the cases in rows 14 to 17.
+
+The runs named below are testbench runs (*Kourou-RSD specification*, Testbench runs). Layout
+items are covered by the first full sign-off run, which has not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Depth 8, span 1, round limit 3. Codeword 3 fails round 1 with 5 roots for a degree-16
+       locator. The restore returns its bytes but leaves corrected[3] set at those 5 positions.
+       Codeword 3 succeeds in round 2, and in round 3 the scan for codeword 4 erases bytes next
+       to 5 flags that no successful decode set.
+     - serious
+     - The restore pass clears corrected[c] at each root it restores.
+     - review, and a model test with this history
+   * - 2
+     - Depth 8, seven codewords fail round 1, continuous input. Block N is still in round 3
+       when block N+2 closes and writes its syndromes into the half of the same parity. N's
+       later attempts use N+2's syndromes and can miscorrect under a clear flag.
+     - serious
+     - A syndrome half stays busy until its block's last round. A closed block starts
+       only when a half is free, which keeps at most two blocks in DECODE.
+     - review (long retries under continuous input, ``s_axis_tready`` drops, no block
+       miscorrected)
+   * - 3
+     - Two CONFIG writes toggle the request twice, then a core reset alone. The core sees no
+       new edge and decodes at its reset depth while CONFIG reads 5. A register-port reset
+       alone looks like a new write, and the counter read toggles slip the same way.
+     - serious
+     - Either reset clears both ends of all handshakes, each side using its synchronized view
+       of the other's reset. The register port sends CONFIG again when the core leaves reset.
+     - resets (each reset alone in mid-traffic, a CONFIG write and a counter read in the first
+       cycle after each reset, minimum-length resets in each cycle of a transfer)
+   * - 4
+     - A counter read completes during a core reset. ``s_axis_tready`` is low only while
+       ``rst_n`` is asserted, so with ``s_axis_tvalid`` high the first byte is taken two edges
+       before the writer leaves reset, is dropped, and the block closes short.
+     - serious
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` come from flops cleared by the
+       synchronized reset of their domain. Core-state reads are held while the core is in
+       reset.
+     - resets (``s_axis_tvalid`` and ``reg_req`` held high across each release)
+   * - 5
+     - Depth 1, continuous input. Block N's map sweep runs from about cycle 170 to 426 while
+       block N+1's root flags come at 351 to 415. Flag writes wait for the sweep and delay
+       corrections up to 75 cycles without port contention, beyond the latency limit.
+     - serious
+     - No map flag is written and no sweep runs at depth 1. At other depths a Chien pass starts
+       only after the sweep.
+     - depths (sustained depth 1), latency
+   * - 6
+     - The Forney stage uses the factor X\ :sup:`−112` with the high-part evaluator that the
+       RiBM array emits. Each corrected byte is off by X\ :sup:`32`, while the root count
+       still equals the degree, so the codeword is corrupted under a clear flag.
+     - serious
+     - The factor follows from the evaluator the solver emits, X\ :sup:`−(112+32)`, with and
+       without erasures. The model derives it the same way for both solver forms.
+     - model tests against an independent encoder, latency (a known error value at each
+       position on each lane, with and without erasures)
+   * - 7
+     - Sixty-four 4-symbol Horner steps cover 256 symbols. A nonzero unused byte gives a clean
+       codeword nonzero syndromes, and a zero one moves a single error one position early
+       under a clear flag.
+     - serious
+     - The last step of each codeword takes 3 symbols, and lane 3 of word 63 never enters a
+       syndrome.
+     - review (single errors at positions 0 and 252 to 254), netlist runs from random SRAM
+       contents
+   * - 8
+     - The power grid ran against the kit's directions. Vertical Metal5 straps join the SRAMs'
+       upright Metal4 supply pins only where they happen to lie on one, and horizontal
+       TopMetal1 pins give the chip's horizontal TopMetal2 nothing to cross.
+     - serious
+     - Metal1 rails joined by via stacks to vertical TopMetal1 straps that carry the pins, and
+       a horizontal Metal5 grid over each SRAM with a stripe in each VDD and VDDARRAY band.
+     - first full sign-off run, not yet made (grid, macros, IR drop)
+   * - 9
+     - LANES = 3, depth 8, codewords 0 and 4 fail round 1 and only 0 succeeds in round 2. The
+       restore after the failed retry and the scan of round 3 bring the block to about 2,254
+       cycles against 2,040, and the shortfall carries into all later blocks.
+     - serious
+     - Work is scheduled by resource, a codeword that no new neighbour can have changed is not
+       scanned, and the budget counts restores, round 3, map writes and syndrome stalls for
+       both lane counts. LANES = 4 is built.
+     - workload (cycles per codeblock), review (worst case with restores and a third round)
+   * - 10
+     - LANES = 3. Step 1 tests positions 3, 4 and 5 in words 0 and 1, so two read-modify-writes
+       meet on one port and one lands a cycle later than the other lanes.
+     - minor
+     - LANES = 4 is built, where one step covers one word.
+     - latency (each lane)
+   * - 11
+     - LANES = 4. Lane 3 at step 63 evaluates β\ :sup:`256` = β\ :sup:`1` and flags a root
+       whenever position 0 is in error, writing the unused byte and map row 255. At depth 8
+       the scan for codeword 7, position 254, then reaches index 2,040 and erases spuriously.
+     - minor
+     - The lane is masked there for the flag, the write and the map, and an index outside the
+       block has no byte.
+     - review (errors at position 0 of each codeword and at the block's last byte)
+   * - 12
+     - A burst puts 4 corrections in one Chien step, which needs 4 map writes in 4 rows on a
+       port that takes one a cycle, while scans share the port.
+     - minor
+     - A flag queue of LANES entries holds the pass before new root flags when full, erased
+       bits are written only where they change, and map cycles are in the budget.
+     - workload (burst cases, checked against the model)
+   * - 13
+     - The syndrome store's DIN and BM need 1.05 to 1.22 ns of hold at the slow corner and its
+       address pins up to 1.38 ns at a 0.6 ns clock slew, so after the early clock about 0.3 to
+       0.5 ns remains on each of its 137 inputs.
+     - minor
+     - Hold is budgeted from each macro's tables, the macro clock-pin slew is at most
+       150 ps, and the room for hold buffers in front of the syndrome store is sized from those
+       figures.
+     - first full sign-off run, not yet made (hold at both corners)
+   * - 14
+     - Depth 8 with long retries. A newer block's round-1 passes run while the older block is
+       in round 3. Its corrected flags enter the map that the older block's scans read, and the
+       older block's sweep clears them before the newer block's round 2.
+     - serious
+     - The solver and the lanes take work only from the older block in DECODE. The newer
+       block's syndromes can be computed meanwhile, but its solver work starts after the older
+       block's last round and sweep. Fixed in the rule and the model.
+     - review (long retries under continuous input, checked against the model)
+   * - 15
+     - CONFIG holds depth 5 and the core is reset alone. The core comes out of reset with its
+       reset configuration (depth 8) and raises ``s_axis_tready`` before the resent
+       configuration arrives, so a block that starts in those cycles is taken at depth 8.
+     - serious
+     - After a core reset ``s_axis_tready`` stays low until the core has loaded a configuration
+       word sent by the register port after that reset. Fixed in the rule.
+     - resets (a byte offered in the first cycle after the core reset, CONFIG not at its reset
+       value)
+   * - 16
+     - Depth 8, span 1. Codewords 3 and 4 fail round 1. In round 2 codeword 3 succeeds and then
+       codeword 4 is attempted and fails. The plan's skip rule asks whether a neighbour joined
+       the mask since c's last attempt. Codeword 3 joined before codeword 4's attempt, so
+       codeword 4 is skipped in round 3 although its set was computed without codeword 3's
+       corrections. Another reading rescans it, and the model and the RTL can disagree.
+     - serious
+     - saved[c] is the mask from which c's current erasure set was computed, and c is skipped
+       only when M ∩ N(c) is a subset of saved[c]. Fixed in the rule and the model.
+     - review (this history, checked against the model)
+   * - 17
+     - A pattern beyond the code's reach leaves the solver with a locator whose degree is below
+       L. Its roots can still number its degree, with 2·(degree − e) + e ≤ 32, so the
+       plan's test accepts a decode that does not give a codeword and clears its flag.
+     - serious
+     - Degree = L is part of the success test. Fixed in the rule and the model.
+     - review, and model tests with such a pattern

@@ -1,0 +1,906 @@
+=========================
+Kourou-RSD specification
+=========================
+
+Kourou-RSD decodes the interleaved RS(255,223) telemetry of one downlink channel of the
+CCSDS ground receiver. It sits behind the Viterbi decoder and the frame synchronizer, takes
+one byte per cycle, stores each codeblock in a frame buffer, decodes its codewords in place,
+retries failed codewords with erasures inferred from the corrections of their neighbours, and
+sends the corrected codeblock on at one byte per cycle with a failure flag for each codeword.
+The receiver has two of these blocks, one for each downlink channel.
+
+The block is hardened as one flat IHP SG13G2 macro, ``kourou_rsd``, at 115 MHz with five kit
+SRAMs. The lane count is set by the parameter ``LANES`` (3 or 4). The block is built with
+``LANES = 4``, and figures in this document are for that value unless a table gives both.
+
+The ports and registers are specified in *Kourou-RSD interface*. The Python reference model fixes
+the decoding and retry rules bit for bit, and the rules it implements are all stated here.
+
+
+Data flow
+=========
+
+A codeblock passes through four stages, each tied to one frame buffer role. The input writer
+fills the buffer in the WRITE role. When the block closes, its buffer takes the DECODE role,
+the syndrome unit reads it, and the solver and the Chien/Forney lanes correct it in place,
+round after round. The output reader then sends the buffer in the READ role, and the buffer
+becomes FREE. The three buffers rotate through the roles in the order WRITE, DECODE, READ,
+FREE.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - input writer
+     - Writes one byte a cycle into the WRITE buffer with a byte mask, samples the depth at the
+       first byte of each block and closes the block after 255·I bytes or at TLAST.
+   * - frame buffers
+     - Three 512 x 32 single-port SRAMs, one block each, with a descriptor per buffer (depth,
+       span, cap, round limit, length status, failure flags).
+   * - syndrome unit
+     - Reads the DECODE buffer one word (four symbols) a cycle and computes the 32 syndromes
+       of each codeword.
+   * - syndrome store
+     - One 64 x 64 SRAM that keeps the original syndromes of two blocks, one half each.
+   * - key-equation solver
+     - Reformulated inversionless Berlekamp-Massey (RiBM) with erasures, one iteration a cycle.
+   * - Chien/Forney lanes
+     - ``LANES`` lanes that test ``LANES`` positions a cycle, form the error values and correct
+       the buffer word by read-modify-write.
+   * - retry controller
+     - Decides success, runs the rounds, keeps the success mask, scans the error map for
+       erasures and sweeps the map clear.
+   * - error map
+     - One 256 x 16 SRAM with a corrected flag and an erased flag per codeword and position.
+   * - output reader
+     - Reads the READ buffer in transmission order and drives the output stream.
+   * - register port
+     - Request/acknowledge slave on ``reg_clk`` for configuration, status and counters.
+
+
+Codeblocks and codewords
+========================
+
+A codeblock of depth I (1, 2, 3, 4, 5 or 8) contains 255·I bytes in transmission order.
+Byte k of the block (k = 0 to 255·I − 1) belongs to codeword c = k mod I at position
+p = k div I.
+
+Position 0 of a codeword is sent first and is the highest-degree coefficient of the received
+word
+
+.. math::
+
+   r(x) = \sum_{p=0}^{254} r_p \, x^{254-p}
+
+Positions 0 to 222 carry data and positions 223 to 254 carry parity (systematic code). The
+symbols arrive derandomized and in the conventional basis, and there is no virtual fill.
+
+
+Arithmetic
+==========
+
+Field and code
+--------------
+
+Symbols are elements of GF(2\ :sup:`8`) with the field polynomial
+x\ :sup:`8` + x\ :sup:`7` + x\ :sup:`2` + x + 1 (0x187). The primitive element is
+α = x = 0x02, and bit i of a byte is the coefficient of α\ :sup:`i`. The code uses
+β = α\ :sup:`11`, which is primitive because gcd(11, 255) = 1.
+
+The generator polynomial is
+
+.. math::
+
+   g(x) = \prod_{j=112}^{143} \left(x + \beta^{j}\right)
+
+Syndromes and locators
+----------------------
+
+The 32 syndromes of a codeword are
+
+.. math::
+
+   S_i = r\left(\beta^{112+i}\right), \qquad i = 0, \dots, 31,
+   \qquad S(x) = \sum_{i=0}^{31} S_i x^i
+
+An error at position p has the locator X\ :sub:`p` = β\ :sup:`254−p`, and its Chien point
+is X\ :sub:`p`\ :sup:`−1` = β\ :sup:`p+1`. The erasure locator of a set E of erased positions
+is
+
+.. math::
+
+   \Gamma(x) = \prod_{p \in E} \left(1 + X_p x\right)
+
+The degree of a polynomial is the index of its highest nonzero coefficient.
+
+
+Storage layout
+==============
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 30 18 18 16 18
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Words x bits
+     - Clock to DOUT, slow corner
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist (3)
+     - frame buffers
+     - 416.64 x 191.34
+     - 512 x 32
+     - 6.4 ns
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - syndrome store
+     - 784.48 x 64.36
+     - 64 x 64
+     - 5.2 ns
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - error map
+     - 236.80 x 118.78
+     - 256 x 16
+     - 5.0 ns
+
+Each macro sits behind a wrapper. A request presented in cycle t is registered by the
+wrapper's input register at edge t+1, the macro acts at edge t+2, and the read data is loaded
+into the wrapper's capture register at edge t+3 and can be used in cycle t+3. All macro
+inputs come straight from a wrapper register and DOUT goes straight into the capture
+register. The BIST inputs are tied off and A_DLY is tied to 1.
+
+Frame buffer
+------------
+
+Each codeword has a region of 64 words. Position p of codeword c is held at
+
+* word address 64·c + (p div 4)
+* byte lane p mod 4, where lane l occupies bits [8l+7:8l]
+
+Word 63 of a region holds positions 252 to 254 in lanes 0 to 2. Lane 3 of word 63 is unused.
+It never enters a syndrome, a correction or the output, and its content is undefined.
+
+Syndrome store
+--------------
+
+Row 32·h + 4·c + q holds S\ :sub:`8q` to S\ :sub:`8q+7` of codeword c, with S\ :sub:`8q+i`
+in bits [8i+7:8i] (q = 0 to 3). The half h is the parity of the block's sequence number,
+counted over all blocks since the core reset, short blocks included. Half 0 belongs to the
+first block after the reset.
+
+Error map
+---------
+
+Row p (0 to 254) holds two flags for each codeword c of the block in DECODE:
+
+* bit c, corrected[c], set where a successful decode of c changed the byte at position p
+* bit 8+c, erased[c], set where position p is in the erasure set of c's latest scan
+
+No decode writes row 255, and the sweep clears it with the others.
+
+
+Decoding one codeword
+=====================
+
+Syndromes
+---------
+
+The syndrome unit reads the 64 words of a codeword in ascending address and runs 32
+accumulators, one for each x\ :sub:`i` = β\ :sup:`112+i`, all starting at 0. Words 0 to 62
+take a 4-symbol Horner step with constant multipliers:
+
+.. math::
+
+   S_i \leftarrow S_i x_i^4 + r_{4w} x_i^3 + r_{4w+1} x_i^2 + r_{4w+2} x_i + r_{4w+3}
+
+Word 63 takes a 3-symbol step, which keeps the unused lane out of the syndromes:
+
+.. math::
+
+   S_i \leftarrow S_i x_i^3 + r_{252} x_i^2 + r_{253} x_i + r_{254}
+
+The four rows of the codeword are then written to the syndrome store. The original syndromes
+stay there until the block's last round, and each attempt of a codeword starts from them.
+
+Key-equation solver
+-------------------
+
+The solver loads the four syndrome rows, then takes the erasure positions in ascending order,
+one a cycle, and then runs the BM iterations, one a cycle. Together the erasure steps and the
+iterations make 32 steps. The loop of one iteration is one GF(2\ :sup:`8`) multiply,
+add and select.
+
+The solver is a 65-element RiBM array (δ and θ, indices 0 to 64). It is loaded with
+δ = θ = S(x) + x\ :sup:`64`, γ = 1 and k = 0. Each erasure at position p multiplies δ by
+(1 + X\ :sub:`p` x), drops the lowest coefficient and copies δ into θ. Each iteration
+computes
+
+.. math::
+
+   \delta_i \leftarrow \gamma\,\delta_{i+1} + \delta_0\,\theta_i
+
+and, when δ\ :sub:`0` ≠ 0 and k ≥ 0, loads θ\ :sub:`i` with the old δ\ :sub:`i+1`, sets
+γ = δ\ :sub:`0` and k = −k − 1. Otherwise θ is kept and k is incremented. After the 32 steps
+the solver reports:
+
+* the locator Λ, coefficients δ\ :sub:`32` to δ\ :sub:`64` (33 coefficients, erasures included)
+* the evaluator Ω\ :sub:`h`, coefficients δ\ :sub:`0` to δ\ :sub:`31`
+* the degree of Λ
+* the length L = (32 + e − k) / 2, which counts the erasures
+* the erasure count e
+
+The evaluator is the high part of the key-equation product,
+
+.. math::
+
+   \Lambda(x) S(x) = \Omega(x) + x^{32}\,\Omega_h(x)
+
+The reference model also implements plain Berlekamp-Massey with erasures. It starts from
+Λ = B = Γ and L = e and runs r = e to 31 with the discrepancy
+Δ = Σ\ :sub:`j` Λ\ :sub:`j` S\ :sub:`r−j`. When Δ ≠ 0 and 2L ≤ r + e, L becomes
+r + 1 + e − L. Both forms must give the same locator up to a nonzero factor, the same L and
+the same error values. The model's tests check that they agree, and the RTL solver is checked
+against the model.
+
+Chien search
+------------
+
+A correction pass tests all positions of one codeword. At step m, lane l tests position
+p = LANES·m + l by evaluating Λ, its odd part Λ\ :sub:`odd` (the terms of odd degree) and
+Ω\ :sub:`h` at the Chien point P = β\ :sup:`p+1`. Position p is a root when Λ(P) = 0.
+
+At ``LANES = 4`` a pass has 64 steps and step m covers word 64·c + m alone. Lane 3 at step 63
+would test position 255, whose point β\ :sup:`256` = β\ :sup:`1` is an alias of position 0.
+That lane is masked there for the root flag, the write and the map flag. At ``LANES = 3`` a
+pass has 85 steps.
+
+Forney error values
+-------------------
+
+The error value at a root p with Chien point P is
+
+.. math::
+
+   Y_p = P^{144}\,\frac{\Omega_h(P)}{\Lambda_{odd}(P)}
+
+The position factor P\ :sup:`144` = X\ :sub:`p`\ :sup:`−(112+32)` follows from the evaluator.
+The key-equation product expands to
+
+.. math::
+
+   \Lambda(x) S(x) = \sum_{k} Y_k X_k^{112} \left(1 + (X_k x)^{32}\right)
+   \prod_{j \ne k} (1 + X_j x)
+
+over the errata positions k. Hence Ω\ :sub:`h`\ (X\ :sub:`k`\ :sup:`−1`) carries the
+factor X\ :sub:`k`\ :sup:`112+32`, and Λ\ :sub:`odd`\ (X\ :sub:`k`\ :sup:`−1`) equals
+Π\ :sub:`j≠k` (1 + X\ :sub:`j` X\ :sub:`k`\ :sup:`−1`). The array shifts δ once for each
+erasure step and once for each iteration, 32 times in all. Its evaluator is therefore the same
+high part with or without erasures, and the factor holds for erasures as well as for errors.
+Λ and Ω\ :sub:`h` carry the same scale factor, which cancels. With the low evaluator Ω of the
+plain BM form the factor is P\ :sup:`112`.
+
+The plain form's values equal the RiBM form's at every root of Λ, also for results that
+fail, because Ω(P) = P\ :sup:`32` Ω\ :sub:`h`\ (P) there. At ``LANES = 4`` the factor of lane
+l at step m is β\ :sup:`144(4m+l+1)`, which advances by β\ :sup:`576` = α\ :sup:`216` a step.
+
+A root whose odd-part value is 0 gets the error value 0. An erased position whose error value
+is 0 is a root but its byte is not changed.
+
+Decode success
+--------------
+
+A decode succeeds when all three of these hold:
+
+* the number of roots in positions 0 to 254 equals the degree of Λ
+* the degree of Λ equals L
+* 2L − e ≤ 32, that is 2·(errors) + (erasures) ≤ 32
+
+A result with L = 0 (all syndromes zero) succeeds without changing a byte.
+
+Correction and restore passes
+-----------------------------
+
+The lanes write corrections during the Chien pass, before success is known. In a correction
+pass each root with a nonzero error value has that value XORed into its byte, and at depth
+greater than 1 the lanes set corrected[c] in that position's map row. The corrections of one
+step are merged into one read-modify-write of the word.
+
+When the decode then fails, a restore pass runs at once. It uses the same locator and evaluator,
+which the lanes keep in their coefficient bank, applies the same XOR at the same roots and
+clears the corrected[c] flags that the correction pass set. The buffer and the map are then as
+they were before the attempt. A failed codeword thus leaves the block as received, and the map
+holds only the corrections of successful decodes. The erased flags are not touched by either
+pass.
+
+Map flag writes pass through a queue of ``LANES`` entries. When the queue cannot take a step's
+flags, the Chien pass is held before it registers that step's root flags. A step whose read
+would meet an earlier step's write on the buffer port is held in the same place. Neither hold
+falls inside the correction latency.
+
+
+Rounds and retries
+==================
+
+The reference model fixes these rules bit for bit. They decide which codewords are attempted,
+with which erasures, and so which bytes the block carries out and which failure flags it
+raises.
+
+Round 1
+-------
+
+Round 1 decodes all codewords errors-only, in ascending c. The success mask then holds the
+codewords that succeeded.
+
+Later rounds
+------------
+
+Round r > 1 uses the mask M of codewords that had succeeded when the round started. Successes
+within the round join the mask only for the next round. The neighbours of codeword c are
+
+.. math::
+
+   N(c) = \{ (c + d) \,\mathrm{mod}\, I \; : \; 1 \le |d| \le \text{span} \} \setminus \{c\}
+
+Each codeword c that has not succeeded is handled in ascending c:
+
+1. Skip rule. saved[c] is the mask from which c's current erasure set was computed (empty after
+   round 1). When M ∩ N(c) is a subset of saved[c], no neighbour can have changed the set, and
+   c is neither scanned nor attempted in this round.
+2. Scan. Otherwise position p (0 to 254) is erased when some codeword c' in M has corrected[c']
+   set at a position p' with \|k' − k\| ≤ span, where k = p·I + c and k' = p'·I + c'. An index
+   k' outside 0 to 255·I − 1 has no byte. Of the erased positions, the lowest ``cap`` are kept
+   and the rest are dropped. saved[c] becomes M.
+3. Set-equal rule. When the new set equals c's previous set (the set in erased[c], empty after
+   round 1), c is not attempted, because it would fail the same way.
+4. Attempt. Otherwise c is decoded with the new set as erasures, and erased[c] is rewritten
+   where its bits change.
+
+Rounds stop after a round that adds no success, after a round that leaves no codeword failed,
+or after round r when r equals the round limit. The round limit counts round 1, and a limit
+of 1 gives errors-only decoding. A codeword that has not succeeded when the rounds stop is
+flagged failed in TUSER.
+
+Depth 1
+-------
+
+At depth 1 the neighbour set is empty and only round 1 can run. No map flag is written and no
+sweep runs at depth 1.
+
+Map sweep
+---------
+
+The error map is swept clear after a core reset and after the last round of each block of
+depth greater than 1. The sweep clears one row a cycle. After a core reset it clears all 256
+rows. After a block it may skip a group of 8 rows that no write has touched since the last
+sweep, so it takes at most 256 cycles. No Chien pass of the next block starts before the sweep
+ends.
+
+Two blocks in DECODE
+--------------------
+
+A syndrome half is busy from its block's first syndrome write until the block's last round ends.
+The sweep does not use the syndrome store. A closed block starts its syndrome reads only when a
+half is free, which keeps at most two blocks in DECODE. The solver and the lanes take work only
+from the older of the two. The newer block's syndromes can be computed into the other half
+meanwhile, but its solver work starts only after the older block's last round and sweep. The
+frame buffer ports are not shared between the two, because each block has a buffer of its own.
+
+Buffer port use
+---------------
+
+Each frame buffer has one port, used by the unit that owns its role. In DECODE, corrections
+have priority, and the syndrome unit is held for any cycle in which the lanes use the port of
+the same buffer. The error map port serves the lanes' flag writes first, then the scan, then
+the sweep.
+
+
+Correction latency
+==================
+
+The correction latency runs from the clock edge that registers a lane's root flag (edge 0) to
+the edge at which the frame buffer latches the corrected word. It is 8 cycles against the
+specification's limit of 10, and it is the same for all lanes and codewords.
+
+.. list-table:: Correction pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - root flag registered
+   * - 1
+     - inverse of the odd-part value
+   * - 2
+     - evaluator product
+   * - 3
+     - position factor, read request registered
+   * - 4
+     - wrapper input register
+   * - 5
+     - SRAM read
+   * - 6
+     - capture register
+   * - 7
+     - XOR merge into the wrapper input register
+   * - 8
+     - SRAM write
+
+At ``LANES = 4`` step m reads at edge 5+m and writes at edge 8+m, and a step three steps later
+would read in the cycle of that write. Such a step is held before its root flags are
+registered. Port contention thus delays the pass but not the latency. The lanes time each
+correction and report the largest value of each lane in the LANE_LATENCY register.
+
+At ``LANES = 3`` a step can touch two words and two steps can touch one word. Equal latency
+then needs a second read-modify-write slot and forwarding from a pending write to a read of
+the same word. ``LANES = 4`` needs neither, which is one reason it is built.
+
+
+Cycle budget
+============
+
+At depth 8 a block arrives every 2,040 cycles. The requirement is one byte a cycle at that
+depth with two codeword retries in each block. A block leaves DECODE when its last round
+ends, and its map sweep then runs while it is sent. With three buffers the pace holds when
+two conditions are met:
+
+* each block leaves DECODE within 2,040 cycles of entering it, to free its buffer in time for
+  the block after next
+* each block's sweep ends within 2,112 cycles of its entering DECODE, because the next block
+  enters 2,040 cycles later and its first codeword's syndromes are ready 72 cycles after that
+
+The budget below is derived, not measured. It rests on these unit timings, counted from the
+block entering DECODE:
+
+* syndromes of codeword c are stored at 64·(c+1) + 8, plus one cycle for each buffer cycle
+  that corrections of the same block take before then
+* the solver takes about 40 cycles from its first row read to its result (4 row reads,
+  3 cycles of read latency, 32 steps and the hand-over)
+* a pass takes its steps (64, or 85 at ``LANES = 3``) plus about 12 cycles for the evaluation
+  stages, the 8-cycle correction pipeline and the end of the pass, and a restore pass takes
+  as long
+* a failed pass is followed at once by its restore pass, because the lanes keep one
+  coefficient bank
+* a scan takes 256 map cycles, plus up to 64 erased-bit writes
+* the sweep takes 256 map cycles
+* the solver works one codeword ahead of the lanes
+* the scans of a round start when the previous round has ended
+
+In the case budgeted, codewords 0 and 4 fail round 1, which gives two retries. In the normal
+case both succeed in round 2. In the worst case only codeword 0 does, codeword 4 is
+restored, and round 3 settles codeword 4 by the skip rule without a scan. Each range runs from
+no erased-bit writes to 64 of them in each scan.
+
+.. list-table:: Derived cycle budget, depth 8, two codewords failing round 1
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - LANES = 4
+     - LANES = 3
+   * - syndromes of codeword 7 stored
+     - 520 to 744
+     - 520 to 744
+   * - round 1 ends (8 passes and 2 restores from cycle 112)
+     - 872
+     - 1,082
+   * - normal case: round 2 ends (2 scans, 2 attempts), block leaves DECODE
+     - 1,500 to 1,628
+     - 1,731 to 1,859
+   * - normal case: sweep ends
+     - 1,756 to 1,884
+     - 1,987 to 2,115
+   * - worst case: round 3 ends, block leaves DECODE
+     - 1,576 to 1,704
+     - 1,828 to 1,956
+   * - worst case: sweep ends
+     - 1,832 to 1,960
+     - 2,084 to 2,212
+
+Port holds add at most one cycle for each word a pass touches, that is at most 16 for a
+round-1 pass of a decodable codeword and 32 for a pass with erasures. The lanes are the
+bottleneck at both lane counts, and the syndrome stalls are hidden behind them.
+
+The decode control in fact starts a codeword's scan as soon as that codeword and its
+neighbours are decided, and the sweep skips untouched rows. Both only shorten the schedule, so
+the figures are upper bounds for this case.
+
+At ``LANES = 4`` the sweep condition binds, and the worst case leaves 152 to 280 cycles for
+holds (228 to 356 in the normal case). At ``LANES = 3`` the worst case misses the sweep
+condition by up to 100 cycles when the scans write erased bits. The normal case leaves 125
+cycles for holds without erased-bit writes and none with 64 of them. ``LANES = 4`` is therefore
+built. The workload run measures cycles and retries per codeblock, and the review run covers the
+worst case.
+
+At depth 1 a block arrives every 255 cycles and no sweep runs. A codeword that succeeds leaves
+DECODE at about 188 cycles plus its holds. A codeword that fails takes a correction pass and a
+restore pass and leaves at about 264. A stream in which each depth-1 block fails is thus
+slowed by about 9 cycles a block. The requirement sets the pace at depth 8 only. Depths 2 to 5
+leave ample room.
+
+
+Resets
+======
+
+Each domain has a reset of its own, ``rst_n`` for the core (``clk``) and ``reg_rst_n`` for the
+register port (``reg_clk``). Both are active low, asserted asynchronously and released through
+a two-stage synchronizer in their domain. ``scan_mode`` = 1 bypasses the synchronizers.
+Each domain sees the other's reset state through a synchronizer, and either reset clears both
+ends of all handshakes between the domains. A handshake signal that a reset clears passes
+through a different synchronizer from the reset itself and can arrive one cycle earlier. The
+register port therefore confirms a read acknowledge one cycle later, while the core is still
+seen out of reset, and a cleared toggle is never taken for an acknowledge.
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` come from flops cleared by the
+synchronized reset of their domain. No port therefore accepts a transfer while the logic
+behind it is in reset.
+
+Minimum length
+--------------
+
+Either reset must be held asserted for at least 4 ``reg_clk`` cycles (80 ns). That covers at
+least three edges of the 20 ns ``reg_clk`` and about nine of ``clk``. The register port's
+synchronizer is then sure to see a core reset, and the core to see a register-port reset.
+Assertion clears the control state, pipelines and handshake ends of its domain at once. The two
+resets can be asserted and released in any order.
+
+Core reset alone
+----------------
+
+* All blocks in flight are lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, and a
+  block being sent stops without TLAST.
+* The counters and LANE_LATENCY clear, the block sequence restarts at half 0 and the error map
+  is swept.
+* The register port keeps CONFIG and sends it to the core again when it sees the core leave
+  reset. ``s_axis_tready`` stays low until the core has loaded that word.
+* Core-state reads are held with ``reg_ack`` low while the core is in reset, and STATUS bit 0
+  is 1.
+
+Register-port reset alone
+-------------------------
+
+* CONFIG returns to its reset value, and the register port sends it to the core after the
+  release. Until the core loads it, the core keeps its previous configuration.
+* Blocks already sampled keep their configuration, and the streams are not disturbed.
+* The counters are kept.
+
+Both resets
+-----------
+
+All blocks are lost, the counters clear, CONFIG returns to its reset value, and the map is
+swept. ``s_axis_tready`` rises once the core has loaded the reset configuration, whichever
+reset is released first.
+
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``func``
+     - 8.695 ns (115 MHz)
+     - 0.261 ns (3%)
+     - 0.05 ns
+   * - ``reg_clk``
+     - ``func``
+     - 20 ns (50 MHz)
+     - 0.6 ns (3%)
+     - 0.05 ns
+   * - ``clk``, ``reg_clk``
+     - ``shift``
+     - 40 ns (25 MHz)
+     - 1.2 ns (3%)
+     - 0.05 ns
+
+``clk`` comes from the chip PLL and is met at the slow corner (1.08 V, 125 C). ``reg_clk`` is
+asynchronous to it. Timing is signed off in both modes at the slow and fast corners with 5%
+OCV.
+
+In ``func`` the two clocks are asynchronous. Only synchronizer inputs and held words cross
+between them. The configuration word is held before its request toggles, and the counter
+holding register is loaded before its acknowledge toggles. Paths between the clocks are
+therefore bounded by a maximum delay of one ``clk`` period (8.695 ns) in both directions, with
+no hold check, rather than cut. A held word has then settled before the synchronized toggle can
+select it. The reset pins are bounded in the same way, because they are asserted
+asynchronously and released through synchronizers. In ``shift`` the tester drives both clock
+pins from one source, so the two clocks are timed as related clocks and a chain may pass from
+one to the other.
+
+SRAM clock branch
+-----------------
+
+The SRAM inputs need much hold. At the slow corner DIN and BM need about 0.9 ns on the frame
+buffers and the error map and 1.05 to 1.22 ns on the syndrome store, and the address pins
+0.85 ns, rising to 1.38 ns at a clock slew of 0.6 ns. At the fast corner the figures are
+0.36 to 0.64 ns. The macro clock pins are therefore driven from a branch of the clock tree
+about 0.7 ns (slow corner) earlier than the register leaves, with a slew of at most 150 ps at
+the clock pins. Hold buffers take what remains, about 0.3 to 0.5 ns on each of the syndrome
+store's 137 inputs, and the placement keeps room for them in front of each pin edge.
+
+The early branch also helps the read path. The frame buffers' 6.4 ns clock-to-DOUT leaves
+about 1.2 ns of the period, and the 0.7 ns comes on top of that. The wrapper input registers
+lose the same 0.7 ns on their path to the macro, which is short because they sit at the pins.
+
+Port budgets and limits
+-----------------------
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
+     - ``clk``
+     - 3.5 ns (40%)
+     -
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``s_axis_tready``
+     - ``clk``
+     -
+     - 3.9 ns (45%)
+   * - ``reg_*``
+     - ``reg_clk``
+     - 10 ns (50%)
+     - 10 ns (50%)
+   * - all ports in ``shift``
+     - both
+     - 16 ns
+     - 18 ns
+
+Each budget has a minimum of 0. Inputs are driven by sg13g2_buf_2 (sg13g2_buf_8 on ``clk``
+and ``reg_clk``), and each output drives 10 fF. Signal nets have a fanout of at most 20 and a
+transition of at most 1.2 ns. The Liberty limit of a fanout of 8 binds the clock tree and the
+netlist.
+
+Scan
+----
+
+In ``shift`` both clock pins run at 25 MHz from the tester, ``scan_mode`` is 1 and ``scan_en``
+is 1. The block has full scan in eight chains whose lengths differ by at most ten flops, about
+553 flops each for the 4,426 flops of the first synthesis. The ``reg_clk`` flops sit at the head
+of one chain, with a lockup latch (sg13g2_dllrq_1) where that chain passes to ``clk``. No chain
+ends on the first stage of a synchronizer. The clock gates (sg13g2_slgcp_1) of the lanes and the
+solver take ``scan_en`` on their test enable. The chains are stitched after placement. The RTL
+therefore ties ``scan_out`` low and leaves ``scan_in`` unread.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+Utilization is (standard cells + macros) over (core − keep-out), and the target is 54%. The
+die is 1.4 times as wide as it is high. The keep-out is a quarter of the die's width by a third
+of its height, so it grows with the outline. The core keeps 32 sites (15.36 um) to the die edge
+on the east and west and 4 rows (15.12 um) on the north and south. The die is grown until the
+utilization is 54%, and the core is then rounded to whole sites and rows. The outline is set
+from the first synthesis and is not changed afterwards.
+
+The early estimate of the standard cells, made before design, was 0.49 mm² (about 32,000 cells
+and 3,600 flops). The first synthesis gives 0.671 mm² (46,124 cells, 4,426 flops). Most of the
+difference is the solver, whose 65 processing elements each hold two general multipliers.
+Erasures need that many, because the locator can then reach degree 32. The table derives the
+outline from both areas, and the block is built to the second. The synthesis area is taken
+before placement adds buffers. The first global placement of the full design reaches 60.1% after
+buffering.
+
+.. list-table:: Derivation of the outline
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - Early estimate
+     - First synthesis
+     - Derivation
+   * - standard cells
+     - 0.490 mm²
+     - 0.671 mm²
+     -
+   * - macros
+     - 0.318 mm²
+     - 0.318 mm²
+     - 3 x 416.64 x 191.34 + 784.48 x 64.36 + 236.80 x 118.78 um
+   * - core less keep-out
+     - 1.496 mm²
+     - 1.834 mm²
+     - (cells + macros) / 0.54, rounded up
+   * - die
+     - 1,546.08 x 1,103.76 um
+     - 1,706.88 x 1,220.94 um
+     - 1.4:1
+   * - core
+     - 1,515.36 x 1,073.52 um
+     - 1,676.16 x 1,190.70 um
+     - 3,492 sites by 315 rows
+   * - keep-out, die corner
+     - 386.40 x 366.66 um
+     - 426.72 x 408.24 um
+     - quarter width, third height
+   * - keep-out inside the core
+     - 0.130 mm²
+     - 0.162 mm²
+     - 411.36 x 393.12 um
+   * - utilization
+     - 54.0%
+     - 53.9%
+     -
+   * - cell density outside macros and keep-out
+     - 41.6%
+     - 44.3%
+     -
+
+Keep-out
+--------
+
+The north-east corner of the die is kept for the chip PLL and its guard ring. It runs to the
+die edge and is a placement, routing and power-grid blockage on every layer, and nothing of
+the block enters it.
+
+Macros
+------
+
+The macros' signal pins lie on one long edge on Metal2, at the south edge in the LEF's own
+orientation. The three frame buffers stand in a row on the south edge of the core, from its
+west corner, with 60 um channels between them and their pins facing north (orientation MX).
+The row is 3 x 416.64 + 2 x 60 = 1,369.92 um long. The logic that all three roles share
+(wrapper registers, role multiplexers, capture registers) sits directly above each pin edge.
+
+The syndrome store lies on the north edge of the core from its west corner, and the error map
+lies on the north edge 60 um east of it. Both have their pins facing south (orientation R0).
+The error map must end at least 20 um west of the keep-out.
+
+Each macro has a hard halo of 5 um. A strip of 20 um in front of each pin edge is held at half
+density, to leave room for the hold buffers that the SRAM inputs need.
+
+.. list-table:: Macro placement (die coordinates of the lower-left corner, first synthesis)
+   :header-rows: 1
+   :widths: 30 26 14 14 16
+
+   * - Macro
+     - x, y (um)
+     - Orientation
+     - Pins face
+     - Height (um)
+   * - frame buffer 0
+     - 15.36, 15.12
+     - MX
+     - north
+     - 191.34
+   * - frame buffer 1
+     - 492.00, 15.12
+     - MX
+     - north
+     - 191.34
+   * - frame buffer 2
+     - 968.64, 15.12
+     - MX
+     - north
+     - 191.34
+   * - syndrome store
+     - 15.36, 1,141.46
+     - R0
+     - south
+     - 64.36
+   * - error map
+     - 859.68, 1,087.04
+     - R0
+     - south
+     - 118.78
+
+With this outline the error map ends 183.7 um west of the keep-out (63.2 um with the early
+estimate), and 306.2 um of the core's south edge lie east of the third frame buffer. There are
+about 935 um of rows between the frame buffers and the syndrome store and 881 um under the
+error map. The keep-out reaches down to 812.70 um.
+
+Units
+-----
+
+The syndrome unit sits above the middle frame buffer and the solver under the syndrome store.
+The lanes sit between the solver and the frame buffers, with the locator and evaluator
+registers at their centre, at equal distance from all lanes. The retry controller sits
+under the error map. The input writer is on the west side at the input pins, the output
+reader on the east side below the keep-out at the output pins, and the register port in the
+south-east corner east of the third frame buffer.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - input stream, at the middle of the edge
+     - 11
+   * - east
+     - output stream, at the middle of the part below the keep-out
+     - 19
+   * - south
+     - register port with ``reg_clk`` and ``reg_rst_n``, east of the third frame buffer
+     - 77
+   * - south
+     - ``rst_n``, ``scan_en``, ``scan_mode`` and ``scan_in`` in the first channel between the
+       frame buffers, ``scan_out`` in the second
+     - 19
+   * - north
+     - ``clk``, just west of the keep-out
+     - 1
+
+``clk`` enters on the north edge next to the keep-out, because the PLL that drives it sits
+there. Pins on the east and west edges are on Metal3 and pins on the north and south edges on
+Metal2. The 77 register-port pins have about 290 um of the south edge east of the third
+frame buffer, a pitch of about 3.8 um.
+
+Power grid
+----------
+
+The kit's preferred directions are horizontal for Metal1, Metal3, Metal5 and TopMetal2 and
+vertical for Metal2, Metal4 and TopMetal1. The grid follows them:
+
+* the standard-cell rows use the Metal1 rails (0.44 um)
+* vertical TopMetal1 straps (4 um wide, a VDD and VSS pair every 60 um), joined to the rails
+  by via stacks, carry the block's supply pins and cross the chip's horizontal TopMetal2
+* each SRAM has a macro grid of horizontal Metal5 stripes (2 um wide, 12 um pitch) across its
+  upright Metal4 supply pins, tied to the TopMetal1 straps, with a stripe in every VDD and
+  VDDARRAY band, and VDDARRAY joins VDD
+* TopMetal2 is left to the chip grid, and no part of the grid enters the keep-out
+
+The 12 um pitch is below the 18 um that the syndrome store's narrowest band allows. The flow
+checks that each Metal4 supply pin of each SRAM meets a Metal5 stripe of its net.
+
+The static IR drop of the block must stay within 3% of the supply on each rail, from its
+TopMetal1 pins to the cells, with the LEF's DC current limits met.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1. TopMetal1 is the top layer for all nets, and the block
+does not use TopMetal2.
+
+
+Testbench runs
+==============
+
+The self-checking testbench compares the output stream, the failure flags and the counters
+with the reference model.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - workload
+     - sustained depth-8 traffic with bursts like the Viterbi decoder's, cycles per codeblock
+       and retries per codeblock, activity for power
+   * - latency
+     - corrections on each lane, the correction latency of each lane
+   * - depths
+     - all depths, including sustained depth 1, with random stream stalls
+   * - lengths
+     - short and long blocks
+   * - review
+     - the failing cases of the design review
+   * - registers
+     - register values, field checks, unused addresses, status and back-to-back transfers
+   * - resets
+     - each reset alone and both together in mid-traffic, at the minimum length, in each
+       cycle of a transfer between the clocks, and an access in the first cycle after each
+       reset ends (runs resets_core, resets_register, resets_both, resets_transfer and
+       resets_read)
