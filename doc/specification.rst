@@ -513,6 +513,18 @@ cycles for holds without erased-bit writes and none with 64 of them. ``LANES = 4
 built. The workload run measures cycles and retries per codeblock, and the review run covers the
 worst case.
 
+Output pace
+-----------
+
+Decode times differ from block to block, because the number of failed codewords, restores and
+rounds differs. If the output reader started each block as soon as its decode ended, that
+spread would reach the output as gaps between blocks, although the average pace still held.
+The buffer manager therefore releases a block to the output reader no earlier than a fixed
+wait after the block closed: 255·I − 256 cycles (1,784 at depth 8, 764 at depth 4, none at
+depth 1). A block whose decode ends later is released when its decode ends. At sustained
+input every block at depth 8 that decodes within 1,784 cycles of closing is sent exactly 2,040
+cycles after the one before, and its buffer is free again 250 cycles before it is needed.
+
 At depth 1 a block arrives every 255 cycles and no sweep runs. A codeword that succeeds leaves
 DECODE at about 188 cycles plus its holds. A codeword that fails takes a correction pass and a
 restore pass and leaves at about 264. A stream in which each depth-1 block fails is thus

@@ -86,6 +86,8 @@ module buffer_manager (
   logic [7:0] end_position [BUFFERS];
   logic [2:0] end_codeword [BUFFERS];
   logic [7:0] flags [BUFFERS];
+  logic [10:0] release_wait [BUFFERS];
+  logic [10:0] close_wait;
 
   // buffer ports
   logic        port_request [BUFFERS];
@@ -127,7 +129,7 @@ module buffer_manager (
   assign block_short = short_block[handoff_pointer];
 
   // offer the reader its buffers
-  assign read_available = (role[issue_pointer] == ROLE_READ);
+  assign read_available = (role[issue_pointer] == ROLE_READ) && (release_wait[issue_pointer] == 11'd0);
   assign read_depth = depth[issue_pointer];
   assign read_short = short_block[issue_pointer];
   assign read_end_position = end_position[issue_pointer];
@@ -208,6 +210,37 @@ module buffer_manager (
         end
         if (done_valid && done_buffer == 2'(b)) begin
           flags[b] <= done_flags;
+        end
+      end
+    end
+  end
+
+  // pace the output by the input
+  // A block is released to the reader no earlier than 255*I - 256 cycles after it
+  // closed. Under sustained input the output then keeps the input's pace, whatever
+  // each block's decode time, as long as every decode ends within that wait.
+  always_comb begin
+    case (close_depth)
+      4'd2: close_wait = 11'd254;
+      4'd3: close_wait = 11'd509;
+      4'd4: close_wait = 11'd764;
+      4'd5: close_wait = 11'd1019;
+      4'd8: close_wait = 11'd1784;
+      default: close_wait = 11'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        release_wait[b] <= 11'd0;
+      end
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (close_valid && write_pointer == 2'(b)) begin
+          release_wait[b] <= close_wait;
+        end else if (release_wait[b] != 11'd0) begin
+          release_wait[b] <= release_wait[b] - 11'd1;
         end
       end
     end

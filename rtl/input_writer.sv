@@ -80,7 +80,14 @@ module input_writer (
   assign close_end_codeword = next_codeword;
 
   // count short blocks at their close and long blocks at the TLAST of their tail
-  assign length_error = (store & s_axis_tlast & ~last_byte) | (accept & dropping & s_axis_tlast);
+  // The pulse is registered, so the input port does not reach the counter's carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_error <= 1'b0;
+    end else begin
+      length_error <= (store & s_axis_tlast & ~last_byte) | (accept & dropping & s_axis_tlast);
+    end
+  end
 
   // drop the tail of a long block up to its TLAST
   always_comb begin

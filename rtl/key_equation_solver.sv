@@ -45,6 +45,9 @@ module key_equation_solver
 
   logic [6:0]           k;
   logic [6:0]           k_next;
+  logic                 beat_valid;
+  logic [1:0]           beat_index;
+  logic [63:0]          beat_data;
   logic                 load_first;
 
   logic [7:0]           first_discrepancy;
@@ -119,13 +122,27 @@ module key_equation_solver
     position <= erasure_position;
   end
 
+  // Register each syndrome beat before it fans out to the array and the broadcast copies.
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    beat_index <= load_index;
+    beat_data <= load_data;
+  end
+
   // count steps and erasures
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
       erasure_count <= '0;
       k <= '0;
-    end else if (load_valid) begin
+    end else if (beat_valid) begin
       step_count <= '0;
       erasure_count <= '0;
       k <= '0;
@@ -145,7 +162,7 @@ module key_equation_solver
 
   // Broadcast registers, one copy for each group of elements. An erasure step takes the locator of
   // its position in place of the discrepancy. After any step the copies take the new delta 0.
-  assign load_first = load_valid && (load_index == 2'd0);
+  assign load_first = beat_valid && (beat_index == 2'd0);
 
   always_comb begin
     discrepancy_next = first_discrepancy;
@@ -154,13 +171,13 @@ module key_equation_solver
     end else if (array_step) begin
       discrepancy_next = delta_next[0];
     end else if (load_first) begin
-      discrepancy_next = load_data[7:0];
+      discrepancy_next = beat_data[7:0];
     end
   end
 
   always_comb begin
     gamma_next = first_gamma;
-    if (load_valid) begin
+    if (beat_valid) begin
       gamma_next = 8'h01;
     end else if (iteration && first_swap) begin
       gamma_next = first_discrepancy;
@@ -172,7 +189,7 @@ module key_equation_solver
     if (array_step) begin
       swap_next = (delta_next[0] != 8'h00) && !k_next[6];
     end else if (load_first) begin
-      swap_next = load_data[7:0] != 8'h00;
+      swap_next = beat_data[7:0] != 8'h00;
     end
   end
 
@@ -191,6 +208,7 @@ module key_equation_solver
     logic [7:0]  gamma;
     logic        swap;
     logic        erasure;
+    logic        load_select;
     logic        load;
     logic        delta_clk;
     logic        theta_clk;
@@ -214,10 +232,20 @@ module key_equation_solver
       end
     end
 
+    // Register the group's own load select, so the element multiplexers hang on a register.
     if (g < LOAD_GROUPS) begin : g_syndrome
-      assign load = load_valid && (load_index == 2'(g));
+      assign load_select = load_valid && (load_index == 2'(g));
     end else begin : g_initial
-      assign load = load_valid;
+      assign load_select = load_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= load_select;
+      end
     end
 
     // Gate the delta registers for the load beat and every step, and the theta registers for the
@@ -240,7 +268,7 @@ module key_equation_solver
       logic [7:0] load_value;
 
       if (i < PARITY_SYMBOLS) begin : g_syndrome
-        assign load_value = load_data[8*(i%GROUP_SIZE) +: 8];
+        assign load_value = beat_data[8*(i%GROUP_SIZE) +: 8];
       end else if (i == ELEMENTS - 1) begin : g_top
         assign load_value = 8'h01;
       end else begin : g_zero

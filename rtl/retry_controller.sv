@@ -102,7 +102,10 @@ module retry_controller (
   logic       first_issuing;
   logic       scan_job;
   logic [3:0] cursor;
+  logic [3:0] next_cursor;
   logic [2:0] codeword;
+  logic [7:0] handled;
+  logic       round_passed;
   logic [7:0] success;
   logic [7:0] mask;
   logic [7:0] saved [8];
@@ -112,7 +115,6 @@ module retry_controller (
   logic       list_held;
   logic [5:0] outstanding;
   logic [7:0] depth_mask;
-  logic       last_cursor;
   logic       syndromes_ready;
   logic       short_done;
   logic       block_start;
@@ -176,7 +178,8 @@ module retry_controller (
 
   assign codeword = cursor[2:0];
   assign depth_mask = ~(8'hFF << head.depth);
-  assign last_cursor = (cursor == head.depth);
+  assign next_cursor = (cursor + 4'd1 == head.depth) ? 4'd0 : cursor + 4'd1;
+  assign round_passed = (handled == 8'hFF);
 
   // accept a block into a free syndrome half
   assign incoming = {block_buffer, block_depth, block_span, block_cap, block_round_limit, block_short,
@@ -220,8 +223,10 @@ module retry_controller (
   assign skip = ((neighbours & mask & ~saved[codeword]) == 8'h00);
 
   // A round's scan of a codeword waits only for the previous round's decisions of that codeword
-  // and its neighbours, which fix its part of the mask. Jobs still leave in the rule order.
-  assign undecided = !window_ready || previous_pending[codeword]
+  // and its neighbours, which fix its part of the mask. The cursor passes over a codeword that is
+  // not ready and comes back to it, so the order within a round follows the decisions. The order
+  // changes no result, because every attempt of a round uses the mask of the round start.
+  assign undecided = previous_pending[codeword]
                      || (!mask[codeword] && ((previous_pending & neighbours) != 8'h00));
 
   // block start and end
@@ -241,8 +246,8 @@ module retry_controller (
   assign scan_job = job_taken && !first_issuing;
 
   // scans
-  assign scan_start = (state == SCAN_NEXT) && !last_cursor && !undecided && !mask[codeword] && !skip
-                      && scan_idle;
+  assign scan_start = (state == SCAN_NEXT) && !round_passed && window_ready && !handled[codeword]
+                      && !undecided && !mask[codeword] && !skip && scan_idle;
   assign scan_codeword = codeword;
   assign scan_window = window & {5{mask}};
   assign scan_cap = head.cap;
@@ -309,6 +314,7 @@ module retry_controller (
       first_cursor <= '0;
       first_issuing <= 1'b0;
       cursor <= '0;
+      handled <= '0;
       success <= '0;
       mask <= '0;
       for (int i = 0; i < 8; i++) begin
@@ -414,6 +420,7 @@ module retry_controller (
             first_cursor <= '0;
             first_issuing <= 1'b1;
             cursor <= '0;
+            handled <= ~depth_mask;
             success <= '0;
             mask <= '0;
             previous_pending <= depth_mask;
@@ -436,6 +443,7 @@ module retry_controller (
             state <= SCAN_NEXT;
             round <= round + 4'd1;
             cursor <= '0;
+            handled <= ~depth_mask;
             attempted <= 1'b0;
             if (decide) begin
               previous_pending <= pending & ~(8'd1 << lane_codeword);
@@ -451,24 +459,30 @@ module retry_controller (
         end
 
         SCAN_NEXT: begin
-          if (last_cursor) begin
+          if (round_passed) begin
             if (attempted) begin
               state <= NEXT_ROUND;
             end else begin
               state <= DRAIN;
             end
-          end else if (!undecided && (mask[codeword] || skip)) begin
-            cursor <= cursor + 4'd1;
-          end else if (scan_start) begin
-            state <= SCAN_WAIT;
-            saved[codeword] <= mask;
+          end else if (window_ready) begin
+            if (handled[codeword] || undecided) begin
+              cursor <= next_cursor;
+            end else if (mask[codeword] || skip) begin
+              handled[codeword] <= 1'b1;
+              cursor <= next_cursor;
+            end else if (scan_start) begin
+              state <= SCAN_WAIT;
+              saved[codeword] <= mask;
+            end
           end
         end
 
         SCAN_WAIT: begin
           if (scan_done && (!scan_changed || scan_job)) begin
             state <= SCAN_NEXT;
-            cursor <= cursor + 4'd1;
+            handled[codeword] <= 1'b1;
+            cursor <= next_cursor;
           end
         end
 

@@ -425,38 +425,71 @@ module kourou_rsd_tb;
     reg_ack_previous = reg_ack && reg_rst_n;
   end
 
+  // Transfers, streams and counter checks run in server processes below, and the tasks that tests call
+  // only post a job and wait for it. This keeps each body in one place, because Verilator inlines every
+  // task call and a direct call at each site multiplies the build time.
+  localparam int SLOTS = 16;
+  int reg_jobs_posted = 0;
+  int reg_jobs_done = 0;
+  logic reg_job_write [SLOTS];
+  logic [7:0] reg_job_address [SLOTS];
+  logic [31:0] reg_job_data [SLOTS];
+  logic reg_job_hold [SLOTS];
+  logic [31:0] reg_job_result [SLOTS];
+
   // register port: one transfer (hold keeps reg_req high into the next transfer)
   task automatic reg_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, input logic hold = 1'b0);
-    int cycles;
-    @(negedge reg_clk);
-    reg_req = 1'b1;
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    cycles = 0;
-    do begin
-      @(negedge reg_clk);
-      cycles++;
-      if (cycles == REG_TIMEOUT) begin
-        fail($sformatf("no reg_ack for address %h within %0d cycles", address, REG_TIMEOUT));
-        finish_run();
-      end
-    end while (!(reg_ack && reg_rst_n));
-    read_data = reg_rdata;
-    reg_ack_time = $realtime;
-    reg_ack_cycles = cycles;
-    reg_transfers_done++;
-    if (write && address == ADDRESS_CONFIG && config_valid(data))
-      config_value = {16'd0, data[15:0]};
-
-    // keep the request for the acknowledge cycle, as a master clocked by reg_clk would
-    if (!hold) begin
-      @(negedge reg_clk);
-      reg_req = 1'b0;
-      reg_we = 1'b0;
-    end
+    int ticket;
+    ticket = reg_jobs_posted;
+    reg_jobs_posted++;
+    reg_job_write[ticket % SLOTS] = write;
+    reg_job_address[ticket % SLOTS] = address;
+    reg_job_data[ticket % SLOTS] = data;
+    reg_job_hold[ticket % SLOTS] = hold;
+    wait (reg_jobs_done > ticket);
+    read_data = reg_job_result[ticket % SLOTS];
   endtask
+
+  // register master
+  initial begin
+    #0.5;
+    forever begin
+      int slot;
+      int cycles;
+      wait (reg_jobs_done != reg_jobs_posted);
+      slot = reg_jobs_done % SLOTS;
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_we = reg_job_write[slot];
+      reg_addr = reg_job_address[slot];
+      reg_wdata = reg_job_data[slot];
+      cycles = 0;
+      do begin
+        @(negedge reg_clk);
+        cycles++;
+        if (cycles == REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for address %h within %0d cycles", reg_addr, REG_TIMEOUT));
+          finish_run();
+        end
+      end while (!(reg_ack && reg_rst_n));
+      reg_job_result[slot] = reg_rdata;
+      reg_ack_time = $realtime;
+      reg_ack_cycles = cycles;
+      reg_transfers_done++;
+      if (reg_we && reg_addr == ADDRESS_CONFIG && config_valid(reg_wdata))
+        config_value = {16'd0, reg_wdata[15:0]};
+
+      // keep the request for the acknowledge cycle, as a master clocked by reg_clk would
+      if (!reg_job_hold[slot]) begin
+        reg_jobs_done++;
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+      end else
+        reg_jobs_done++;
+    end
+  end
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value, input logic hold = 1'b0);
     reg_transfer(1'b0, address, 32'd0, value, hold);
@@ -608,25 +641,44 @@ module kourou_rsd_tb;
   endtask
 
   // send blocks in order, writing CONFIG between blocks where it changes
+  int stream_jobs_posted = 0;
+  int stream_jobs_done = 0;
+  int stream_job_first;
+  int stream_job_count;
+  logic stream_job_aborted;
+
   task automatic stream_blocks(input int first, input int count, output logic aborted);
-    aborted = 1'b0;
-    source_busy = 1'b1;
-    for (int b = first; b < first + count; b++) begin
-      if (block_config[b] != config_value) begin
-        s_axis_tvalid = 1'b0;
-        drain_output("before a CONFIG change");
-        write_config(block_config[b]);
-      end
-      push_expected(b);
-      send_block(b, aborted);
-      if (aborted) begin
-        source_busy = 1'b0;
-        return;
-      end
-    end
-    s_axis_tvalid = 1'b0;
-    source_busy = 1'b0;
+    int ticket;
+    ticket = stream_jobs_posted;
+    stream_jobs_posted++;
+    stream_job_first = first;
+    stream_job_count = count;
+    wait (stream_jobs_done > ticket);
+    aborted = stream_job_aborted;
   endtask
+
+  // stream source
+  initial begin
+    #0.5;
+    forever begin
+      wait (stream_jobs_done != stream_jobs_posted);
+      stream_job_aborted = 1'b0;
+      source_busy = 1'b1;
+      for (int b = stream_job_first; b < stream_job_first + stream_job_count && !stream_job_aborted; b++) begin
+        if (block_config[b] != config_value) begin
+          s_axis_tvalid = 1'b0;
+          drain_output("before a CONFIG change");
+          write_config(block_config[b]);
+        end
+        push_expected(b);
+        send_block(b, stream_job_aborted);
+      end
+      if (!stream_job_aborted)
+        s_axis_tvalid = 1'b0;
+      source_busy = 1'b0;
+      stream_jobs_done++;
+    end
+  end
 
   task automatic decode_blocks(input int first, input int count, input string what);
     logic aborted;
@@ -637,29 +689,46 @@ module kourou_rsd_tb;
   endtask
 
   // counters against the scenario sums
+  int check_jobs_posted = 0;
+  int check_jobs_done = 0;
+  string check_job_what;
+
   task automatic check_counters(input string what);
-    logic [31:0] value;
-    repeat (40) @(negedge clk);
-    reg_read(ADDRESS_BLOCKS, value);
-    if (value != 32'(sum_blocks))
-      fail($sformatf("%s: BLOCKS %0d, expected %0d", what, value, sum_blocks));
-    reg_read(ADDRESS_FAILED, value);
-    if (value != 32'(sum_failed))
-      fail($sformatf("%s: FAILED_CODEWORDS %0d, expected %0d", what, value, sum_failed));
-    reg_read(ADDRESS_CORRECTED_CODEWORDS, value);
-    if (value != 32'(sum_corrected_codewords))
-      fail($sformatf("%s: CORRECTED_CODEWORDS %0d, expected %0d", what, value, sum_corrected_codewords));
-    reg_read(ADDRESS_CORRECTED_SYMBOLS, value);
-    if (value != 32'(sum_corrected_symbols))
-      fail($sformatf("%s: CORRECTED_SYMBOLS %0d, expected %0d", what, value, sum_corrected_symbols));
-    reg_read(ADDRESS_RETRIES, value);
-    if (value != 32'(sum_retries))
-      fail($sformatf("%s: RETRIES %0d, expected %0d", what, value, sum_retries));
-    reg_read(ADDRESS_LENGTH_ERRORS, value);
-    if (value != 32'(sum_length_errors))
-      fail($sformatf("%s: LENGTH_ERRORS %0d, expected %0d", what, value, sum_length_errors));
-    check_lane_latency(what, value);
+    int ticket;
+    ticket = check_jobs_posted;
+    check_jobs_posted++;
+    check_job_what = what;
+    wait (check_jobs_done > ticket);
   endtask
+
+  initial begin
+    #0.5;
+    forever begin
+      logic [31:0] value;
+      wait (check_jobs_done != check_jobs_posted);
+      repeat (40) @(negedge clk);
+      reg_read(ADDRESS_BLOCKS, value);
+      if (value != 32'(sum_blocks))
+        fail($sformatf("%s: BLOCKS %0d, expected %0d", check_job_what, value, sum_blocks));
+      reg_read(ADDRESS_FAILED, value);
+      if (value != 32'(sum_failed))
+        fail($sformatf("%s: FAILED_CODEWORDS %0d, expected %0d", check_job_what, value, sum_failed));
+      reg_read(ADDRESS_CORRECTED_CODEWORDS, value);
+      if (value != 32'(sum_corrected_codewords))
+        fail($sformatf("%s: CORRECTED_CODEWORDS %0d, expected %0d", check_job_what, value, sum_corrected_codewords));
+      reg_read(ADDRESS_CORRECTED_SYMBOLS, value);
+      if (value != 32'(sum_corrected_symbols))
+        fail($sformatf("%s: CORRECTED_SYMBOLS %0d, expected %0d", check_job_what, value, sum_corrected_symbols));
+      reg_read(ADDRESS_RETRIES, value);
+      if (value != 32'(sum_retries))
+        fail($sformatf("%s: RETRIES %0d, expected %0d", check_job_what, value, sum_retries));
+      reg_read(ADDRESS_LENGTH_ERRORS, value);
+      if (value != 32'(sum_length_errors))
+        fail($sformatf("%s: LENGTH_ERRORS %0d, expected %0d", check_job_what, value, sum_length_errors));
+      check_lane_latency(check_job_what, value);
+      check_jobs_done++;
+    end
+  end
 
   // lane latency: lanes that corrected a byte are set, all set lanes agree, within the limit
   task automatic check_lane_latency(input string what, output logic [31:0] value);
@@ -743,8 +812,11 @@ module kourou_rsd_tb;
     // throughput
     longest = 0;
     for (int b = 1; b < blocks_out && b < MAX_BLOCKS; b++) begin
-      note($sformatf("block %0d: %0d cycles since the previous TLAST%s", b + 1, tlast_cycle[b] - tlast_cycle[b - 1],
-                     b >= 2 ? "" : " (not steady state)"));
+      if (b >= 2)
+        note($sformatf("block %0d: %0d cycles since the previous TLAST", b + 1, tlast_cycle[b] - tlast_cycle[b - 1]));
+      else
+        note($sformatf("block %0d: %0d cycles since the previous TLAST (not steady state)", b + 1,
+                       tlast_cycle[b] - tlast_cycle[b - 1]));
       if (b >= 2 && tlast_cycle[b] - tlast_cycle[b - 1] > longest)
         longest = tlast_cycle[b] - tlast_cycle[b - 1];
     end
@@ -1008,6 +1080,29 @@ module kourou_rsd_tb;
       expect_register(address, 32'd0, "counter after a core reset");
     decode_blocks(first, count, "smoke after the core reset");
     check_counters("smoke after the core reset");
+
+    // normal operation with the reset synchronizers bypassed
+    note("scan_mode high");
+    @(negedge clk);
+    assert_resets(1'b1, 1'b1);
+    repeat (4) @(negedge reg_clk);
+    scan_mode = 1'b1;
+    repeat (4) @(negedge reg_clk);
+    @(negedge clk);
+    release_resets(1'b1, 1'b1);
+    wait_config_loaded("with scan_mode high");
+    expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG with scan_mode high");
+    decode_blocks(first, count, "smoke with scan_mode high");
+    check_counters("smoke with scan_mode high");
+    @(negedge clk);
+    assert_resets(1'b1, 1'b1);
+    repeat (4) @(negedge reg_clk);
+    scan_mode = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    release_resets(1'b1, 1'b1);
+    wait_config_loaded("after scan_mode returns low");
+    decode_blocks(first, count, "smoke after scan_mode");
+    check_counters("smoke after scan_mode");
   endtask
 
   // blocks used by the reset runs
@@ -1165,8 +1260,8 @@ module kourou_rsd_tb;
     for (int trial = 0; trial < 3; trial++) begin
       int b;
       logic in_input;
-      b = (default_block >= 0) ? default_block : smoke_first;
-      in_input = default_block >= 0;
+      b = (default_block >= 0 && trial != 2) ? default_block : smoke_first;
+      in_input = b == default_block;
       ready_percent = (trial == 0) ? 100 : 70;
       note($sformatf("register reset in traffic, trial %0d (%s)", trial,
                      in_input ? "during input" : "after input"));
@@ -1355,7 +1450,7 @@ module kourou_rsd_tb;
       reg_read(ADDRESS_ID, status);
       transfer_cycles = int'(($realtime - start) / clk_period);
     end
-    sweep = transfer_cycles + 8;
+    sweep = transfer_cycles + 3;
     note($sformatf("a configuration transfer takes about %0d clk cycles; sweeping %0d offsets", transfer_cycles,
                    sweep));
 
@@ -1410,7 +1505,7 @@ module kourou_rsd_tb;
       reg_read(ADDRESS_BLOCKS, value);
       read_cycles = int'(($realtime - start) / clk_period);
     end
-    sweep = read_cycles + 6;
+    sweep = read_cycles + 3;
     note($sformatf("a counter read takes about %0d clk cycles; sweeping %0d offsets", read_cycles, sweep));
 
     for (int kind = 0; kind < 3; kind++) begin

@@ -94,7 +94,7 @@ class Scenario:
                 out.write("%d %d %d %d %d %d\n" % expect)
             out.write("%d\n" % len(self.attempts))
             for block_index, a in self.attempts:
-                out.write("%d %d %d %s\n" % (block_index, a.codeword, len(a.erasures),
+                out.write("%d %d %d %d %s\n" % (block_index, a.round, a.codeword, len(a.erasures),
                                              " ".join(str(p) for p in a.erasures)))
                 out.write("%d %d %d %d %d %d %d %s\n" % (
                     a.roots, a.changed, a.degree, a.length, len(a.erasures), int(a.success),

@@ -90,6 +90,8 @@ module tb_decode_control;
 
   int          attempt_count;
   int          attempt_block [MaxAttempts];
+  int          attempt_round [MaxAttempts];
+  bit          attempt_used [MaxAttempts];
   int          attempt_codeword [MaxAttempts];
   int          attempt_erasure_count [MaxAttempts];
   int          attempt_erasures [MaxAttempts][32];
@@ -144,7 +146,8 @@ module tb_decode_control;
     end
     status = $fscanf(file, "%d", attempt_count);
     for (int a = 0; a < attempt_count; a++) begin
-      status = $fscanf(file, "%d %d %d", attempt_block[a], attempt_codeword[a], attempt_erasure_count[a]);
+      status = $fscanf(file, "%d %d %d %d", attempt_block[a], attempt_round[a], attempt_codeword[a],
+                       attempt_erasure_count[a]);
       for (int i = 0; i < attempt_erasure_count[a]; i++) begin
         status = $fscanf(file, "%d", attempt_erasures[a][i]);
       end
@@ -340,6 +343,79 @@ module tb_decode_control;
     end
   end
 
+  // Check the window and the saved mask of every scan against the rules. The mask of a round is
+  // the set of codewords with a successful attempt in an earlier round of the block.
+  function automatic logic [7:0] round_mask(input int b, input int round_number);
+    logic [7:0] mask;
+    mask = '0;
+    for (int a = 0; a < attempt_count; a++) begin
+      if (attempt_block[a] == b && attempt_round[a] < round_number && attempt_success[a] != 0) begin
+        mask[attempt_codeword[a]] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  int scan_check_codeword = -1;
+  logic [7:0] scan_check_mask;
+  logic [7:0] scan_check_neighbours;
+
+  always @(posedge clk) begin
+    int depth;
+    int span;
+    int c;
+    int target;
+    int row;
+    int column;
+    logic [39:0] expected;
+    logic [7:0] mask;
+    logic [7:0] neighbours;
+    if (scan_check_codeword >= 0) begin
+      if ((dut.u_retry_controller.saved[scan_check_codeword] & scan_check_neighbours)
+          != (scan_check_mask & scan_check_neighbours)) begin
+        fail($sformatf("saved mask of codeword %0d is %02h, expected %02h on neighbours %02h", scan_check_codeword,
+                       dut.u_retry_controller.saved[scan_check_codeword], scan_check_mask, scan_check_neighbours));
+      end
+      scan_check_codeword = -1;
+    end
+    if (rst_n && dut.u_retry_controller.scan_start) begin
+      depth = block_depth_of[done_block];
+      span = block_span_of[done_block];
+      c = int'(dut.u_retry_controller.scan_codeword);
+      mask = round_mask(done_block, int'(dut.u_retry_controller.round));
+      expected = '0;
+      neighbours = '0;
+      for (int d = -span; d <= span; d++) begin
+        if (d != 0) begin
+          target = c + d;
+          row = 2;
+          while (target < 0) begin
+            target += depth;
+            row--;
+          end
+          while (target >= depth) begin
+            target -= depth;
+            row++;
+          end
+          column = target;
+          if (column != c) begin
+            neighbours[column] = 1'b1;
+          end
+          if (mask[column]) begin
+            expected[8 * row + column] = 1'b1;
+          end
+        end
+      end
+      if (dut.u_retry_controller.scan_window != expected) begin
+        fail($sformatf("scan of codeword %0d with window %010h, expected %010h", c,
+                       dut.u_retry_controller.scan_window, expected));
+      end
+      scan_check_codeword = c;
+      scan_check_mask = mask;
+      scan_check_neighbours = neighbours;
+    end
+  end
+
   // block start and sweep end, seen inside the device
   int started_blocks = 0;
   int swept_blocks = 0;
@@ -409,12 +485,14 @@ module tb_decode_control;
         solver_erasures++;
       end
       if (solver_start) begin
-        if (solver_attempt >= attempt_count) begin
-          fail("solver started beyond the expected attempts");
+        solver_job = find_attempt(int'(dut.u_solver_feeder.codeword));
+        if (solver_job < 0) begin
+          fail($sformatf("unexpected attempt on codeword %0d of block %0d", dut.u_solver_feeder.codeword,
+                         done_block));
         end else begin
-          check_attempt(solver_attempt);
+          check_attempt(solver_job);
+          attempt_used[solver_job] = 1'b1;
         end
-        solver_job = solver_attempt;
         solver_attempt++;
         solver_timer = SolverLatency + solver_erasures;
         solver_loads = 0;
@@ -434,6 +512,26 @@ module tb_decode_control;
       end
     end
   end
+
+  // Attempts of one round may come in any order, because each one uses the mask of the round
+  // start. Rounds come in order, and so do blocks.
+  function automatic int find_attempt(input int codeword);
+    int round_now;
+    round_now = -1;
+    for (int a = 0; a < attempt_count; a++) begin
+      if (!attempt_used[a] && attempt_block[a] == done_block) begin
+        round_now = attempt_round[a];
+        break;
+      end
+    end
+    for (int a = 0; a < attempt_count; a++) begin
+      if (!attempt_used[a] && attempt_block[a] == done_block && attempt_round[a] == round_now
+          && attempt_codeword[a] == codeword) begin
+        return a;
+      end
+    end
+    return -1;
+  endfunction
 
   task automatic check_attempt(input int a);
     int b;
@@ -460,7 +558,8 @@ module tb_decode_control;
         end
       end
     end
-    $display("attempt %0d: block %0d codeword %0d, %0d erasures, loaded at cycle %0d", a, b, c, solver_erasures, cycle);
+    $display("attempt %0d: block %0d round %0d codeword %0d, %0d erasures, loaded at cycle %0d", a, b,
+             attempt_round[a], c, solver_erasures, cycle);
   endtask
 
   // lanes model
@@ -632,11 +731,13 @@ module tb_decode_control;
     for (int b = 0; b < 3; b++) begin
       buffer_free[b] = 1;
     end
-    solver_attempt = attempt_count;
+    solver_attempt = 0;
     for (int a = 0; a < attempt_count; a++) begin
-      if (attempt_block[a] >= next_block) begin
-        solver_attempt = a;
-        break;
+      if (attempt_block[a] < next_block) begin
+        attempt_used[a] = 1'b1;
+      end
+      if (attempt_used[a]) begin
+        solver_attempt++;
       end
     end
     solver_job = -1;
