@@ -200,6 +200,11 @@ Word 63 takes a 3-symbol step, which keeps the unused lane out of the syndromes:
 
    S_i \leftarrow S_i x_i^3 + r_{252} x_i^2 + r_{253} x_i + r_{254}
 
+The hardware reaches the same sums with one step shape. It feeds a zero symbol ahead of
+position 0 and takes each word's last three lanes together with the previous word's lane 3,
+so every step is a 4-symbol step and lane 3 of word 63 is never read. The leading zero adds
+nothing to a Horner sum.
+
 The four rows of the codeword are then written to the syndrome store. The original syndromes
 stay there until the block's last round, and each attempt of a codeword starts from them.
 
@@ -342,7 +347,12 @@ within the round join the mask only for the next round. The neighbours of codewo
 
    N(c) = \{ (c + d) \,\mathrm{mod}\, I \; : \; 1 \le |d| \le \text{span} \} \setminus \{c\}
 
-Each codeword c that has not succeeded is handled in ascending c:
+Each codeword c that has not succeeded is handled as follows. The rules are stated in
+ascending c, which is the model's order. Because every step of the round reads only the mask
+from the round's start and each codeword's own map bits, the order in which the hardware
+takes the codewords of one round is free and does not change the data, the flags or the
+counters. The decode control takes each codeword as soon as it and its neighbours have been
+decided in the previous round.
 
 1. Skip rule. saved[c] is the mask from which c's current erasure set was computed (empty after
    round 1). When M ∩ N(c) is a subset of saved[c], no neighbour can have changed the set, and

@@ -1,0 +1,52 @@
+=================
+Kourou-RSD runs
+=================
+
+Each row is a run that decided something. The commit is the one whose files the run used. WNS
+and TNS are setup figures at the slow corner (1.08 V, 125 C) with 5% derates and the 3%
+uncertainty. Before the clock tree is built, clocks are ideal and hold is not judged. Area is
+the standard-cell area without fill, macros excluded (the five macros take 317,776 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 10 10 10 10 10 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial synthesis of the full-size RTL
+     - f611768
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 676,520
+   * - First placement of the full-size design
+     - 0f24dd6
+     - global and detailed placement
+     - +0.808
+     - 0.00
+     - not judged
+     - not routed
+     - not routed
+     - 791,494
+   * - Output pace at depth 8
+     - b32370f
+     - bench (RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The figures of each row come from the logs of that run, which are not committed. The layout
+picture of the placed design is ``kourou_rsd_place.png``.

@@ -1,0 +1,69 @@
+# Kourou-RSD
+
+Kourou-RSD is the Reed-Solomon decoder of one downlink channel of a CCSDS telemetry ground
+receiver. It takes derandomized RS(255,223) codeblocks of interleave depth 1 to 5 or 8 from the
+frame synchronizer at one byte a cycle, decodes every codeword in place, retries failed
+codewords with erasures inferred from the corrections of their neighbours in transmission
+order, and sends the corrected codeblock on with a failure flag for each codeword. It is
+hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs.
+
+![Placed layout](runs/kourou_rsd_place.png)
+
+The design is not signed off. It has reached placement; clock tree, routing, GDS and the first
+whole sign-off run are still to come.
+
+## Targets and results
+
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | bench `test=workload` | b32370f |
+| codeword retries per codeblock | at least 2 | 2 | bench `test=workload` | b32370f |
+| correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` | b32370f |
+| cells | at most 64,000 (32,000 planned) | 46,318 at synthesis | trial synthesis | f611768 |
+| setup slack, slow corner, `func` | at least 0 ns | +0.808 ns placed, ideal clocks | first placement | 0f24dd6 |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.1% at the floorplan, 60.3% placed | first placement | 0f24dd6 |
+| outline | 1.4:1 | die 1,711.20 x 1,220.94 um | first placement | 0f24dd6 |
+| hold, IR drop, DRC, LVS, antennas | all clean | not yet run | | |
+
+The run records are in `runs/`, with a table of all runs in `runs/index.rst`.
+
+## What you need
+
+- The machine's EDA tools on `PATH`: Yosys (with `read_slang` built in), OpenROAD, Verilator 5,
+  Icarus Verilog and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`).
+- `signoff`, the installed sign-off command. It is the project's sign-off: only `SIGNOFF PASS`
+  from `signoff run signoff/kourou_rsd.toml` signs the block off.
+- Python 3.9 or later with the standard library only, for the reference model.
+
+## Test command
+
+```
+make ci
+```
+
+This runs the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through
+global placement with the floorplan check (and its test on a broken floorplan), and
+`signoff run --early` on the placed database. `.ci/run` installs what it can and calls it.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, design review table, integration notes |
+| `model/` | Python reference model, its tests and the generator of the bench's cases |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `tests/cases/` | scenario files written by the model, floorplan check input |
+| `tests/unit/` | unit benches of the RTL |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table, run records and layout pictures |
+
+`make place` builds the placed database in `build/flow/place/`. Each stage is redone only when
+the content of its inputs changes.
+
+## Open items
+
+The items that are not met yet are listed in `signoff/pending`.
