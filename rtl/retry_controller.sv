@@ -237,7 +237,7 @@ module retry_controller (
   assign last_round = (round >= head.round_limit) || (head.depth == 4'd1);
 
   // Issue round 1 from its own cursor, while the scans of round 2 already run. A scan's job waits
-  // until round 1 is issued, so that jobs leave in the rule order.
+  // until round 1 is issued, so that the jobs of each round leave before those of the next.
   assign job_valid = (first_issuing && syndromes_ready)
                      || (!first_issuing && (state == SCAN_WAIT) && scan_done && scan_changed);
   assign job_codeword = first_issuing ? first_cursor[2:0] : codeword;

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench once and run every bench run
-#
-# Usage: scripts/run_bench.sh [run name ...]
-# RTL_FILES replaces the RTL file list and CASES_DIR the scenario folder (both optional).
+# Top-level testbench runs
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,7 +21,7 @@ RUNS=(
   "+test=resets_read +seed=11"
 )
 
-# RTL in tool order: package first, then the rest alphabetically
+# RTL in tool order: package first, then the rest alphabetically (RTL_FILES replaces the list)
 if [ -n "${RTL_FILES:-}" ]; then
   read -r -a rtl <<< "$RTL_FILES"
 else
@@ -57,7 +54,7 @@ if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kouro
   exit 1
 fi
 
-# select runs by name when names are given
+# select runs by name when names are given (scripts/run_bench.sh registers resets_core)
 selected=()
 for run in "${RUNS[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
@@ -70,7 +67,7 @@ for run in "${RUNS[@]}"; do
   fi
 done
 
-# run
+# run, reading the scenarios from CASES_DIR when it is set
 extra=()
 [ -n "${CASES_DIR:-}" ] && extra+=("+cases=$CASES_DIR")
 passed=0

@@ -85,6 +85,7 @@ module kourou_rsd_tb;
   int unsigned random_state;
   int valid_percent;
   int ready_percent;
+  logic drain_on_config;
 
   // results
   int error_count;
@@ -667,7 +668,10 @@ module kourou_rsd_tb;
       for (int b = stream_job_first; b < stream_job_first + stream_job_count && !stream_job_aborted; b++) begin
         if (block_config[b] != config_value) begin
           s_axis_tvalid = 1'b0;
-          drain_output("before a CONFIG change");
+          if (drain_on_config)
+            drain_output("before a CONFIG change");
+          else
+            repeat (4) @(negedge clk);
           write_config(block_config[b]);
         end
         push_expected(b);
@@ -897,14 +901,16 @@ module kourou_rsd_tb;
   endtask
 
   // scenario runs with backpressure and gaps
-  task automatic run_scenario(input string file_name, input int valid, input int ready);
+  task automatic run_scenario(input string file_name, input int valid, input int ready, input logic drain);
     int first;
     int count;
     load_scenario(0, file_name, first, count);
     initial_reset();
     valid_percent = valid;
     ready_percent = ready;
-    note($sformatf("source valid %0d%%, sink ready %0d%%", valid, ready));
+    drain_on_config = drain;
+    note($sformatf("source valid %0d%%, sink ready %0d%%, %s", valid, ready,
+                   drain ? "output drained before each CONFIG change" : "CONFIG changed behind the closed blocks"));
     decode_blocks(first, count, file_name);
     check_counters(file_name);
   endtask
@@ -1589,6 +1595,7 @@ module kourou_rsd_tb;
     poll_stop = 1'b0;
     valid_percent = 100;
     ready_percent = 100;
+    drain_on_config = 1'b1;
 
     // inputs at rest, both resets asserted
     rst_n = 1'b0;
@@ -1620,9 +1627,9 @@ module kourou_rsd_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
-      "depths": run_scenario("depths.hex", 100, 70);
-      "lengths": run_scenario("lengths.hex", 75, 100);
-      "review": run_scenario("review.hex", 85, 80);
+      "depths": run_scenario("depths.hex", 100, 70, 1'b0);
+      "lengths": run_scenario("lengths.hex", 75, 100, 1'b1);
+      "review": run_scenario("review.hex", 85, 80, 1'b0);
       "registers": run_registers();
       "resets_core": run_resets_core();
       "resets_register": run_resets_register();
