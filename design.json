@@ -75,7 +75,8 @@
       "+test=resets_register +seed=8",
       "+test=resets_both +seed=9",
       "+test=resets_transfer +seed=10",
-      "+test=resets_read +seed=11"
+      "+test=resets_read +seed=11",
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

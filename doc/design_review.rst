@@ -6,7 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Each worked concrete cases through the design step by step
 (ordinary operation, limits, errors and mode changes, and the budgets), recomputed its
 budgets and reported only faults that a failing case could show. The plan was then fixed.
-A second review of the fixed rules, made the same way, found the cases in rows 14 to 17.
+A second reading of the plan and the requirements, in which nothing was run, found the cases
+in rows 14 to 17.
 
 The runs named below are testbench runs (*Kourou-RSD specification*, Testbench runs). Layout
 items are covered by the first full sign-off run, which has not yet been made.
@@ -35,7 +36,7 @@ items are covered by the first full sign-off run, which has not yet been made.
      - serious
      - A syndrome half stays busy until its block's last round. A closed block starts
        only when a half is free, which keeps at most two blocks in DECODE.
-     - review (long retries under continuous input, ``s_axis_tready`` drops, no block
+     - stress (long retries under continuous input, ``s_axis_tready`` drops, no block
        miscorrected)
    * - 3
      - Two CONFIG writes toggle the request twice, then a core reset alone. The core sees no
@@ -129,14 +130,17 @@ items are covered by the first full sign-off run, which has not yet been made.
        figures.
      - first full sign-off run, not yet made (hold at both corners)
    * - 14
-     - Depth 8 with long retries. A newer block's round-1 passes run while the older block is
-       in round 3. Its corrected flags enter the map that the older block's scans read, and the
-       older block's sweep clears them before the newer block's round 2.
+     - Depth 4, 1,020 cycles a block. Codewords 1 and 2 of block N fail round 1, round 2
+       recovers codeword 1, and round 3 scans codeword 2 until about cycle 1,246. Block N+1
+       enters DECODE at 1,020, and the idle solver solves its codeword 0 and holds the result
+       for the lanes, which may not start N+1 before N's sweep. At 1,246 N's retry needs the
+       occupied solver, neither block can go on, and the input stalls for good.
      - serious
      - The solver and the lanes take work only from the older block in DECODE. The newer
-       block's syndromes can be computed meanwhile, but its solver work starts after the older
-       block's last round and sweep. Fixed in the rule and the model.
-     - review (long retries under continuous input, checked against the model)
+       block's syndromes can be computed into the other half meanwhile, but its solver work
+       starts after the older block's last round and sweep. Fixed in the rule and the RTL.
+     - stress (this history under continuous input), and the decode control's unit bench
+       (two blocks overlapping)
    * - 15
      - CONFIG holds depth 5 and the core is reset alone. The core comes out of reset with its
        reset configuration (depth 8) and raises ``s_axis_tready`` before the resent

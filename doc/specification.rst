@@ -303,6 +303,11 @@ A decode succeeds when all three of these hold:
 
 A result with L = 0 (all syndromes zero) succeeds without changing a byte.
 
+Note that the test can only reject what the syndromes left after the erasures can show. With
+e erasures, 32 − e syndromes remain for finding errors, and with 32 erasures none remain: the
+decode then always succeeds and fills the erased bytes so that the word is a codeword, even
+when other bytes are in error. An erasure cap below 32 keeps some detection in every retry.
+
 Correction and restore passes
 -----------------------------
 
@@ -921,6 +926,10 @@ with the reference model.
      - the failing cases of the design review
    * - registers
      - register values, field checks, unused addresses, status and back-to-back transfers
+   * - stress
+     - long retries under continuous input at depth 8, where decode takes more than a block
+       time and ``s_axis_tready`` must drop, and a newer block arriving at depth 4 while the
+       older one is still in round 3
    * - resets
      - each reset alone and both together in mid-traffic, at the minimum length, in each
        cycle of a transfer between the clocks, and an access in the first cycle after each

@@ -94,6 +94,36 @@ def smoke(rng):
             cases.random_block(rng, "smoke errors", config, [3, 2])]
 
 
+def stress(rng):
+    scenarios = []
+
+    # depth 8, three to seven codewords failing round 1, retries into rounds 3 and 4
+    config = Config(depth=8, span=1, cap=32, round_limit=4)
+    for index, pattern in enumerate(("source second third lost lost third second source",
+                                     "source second third lost lost lost third second",
+                                     "source second third lost alone alone alone alone",
+                                     "source second third lost alone lost lost second",
+                                     "source second third lost alone alone lost alone")):
+        scenarios.append(cases.chain_block(rng, "stress depth 8 #%d" % index, config, pattern.split()))
+
+    # depth 4, codeword 1 recovered in round 2 and codeword 2 retried in round 3
+    config = Config(depth=4, span=1, cap=32, round_limit=4)
+    for index in range(6):
+        last = "third" if index % 2 else "retried"
+        scenarios.append(cases.chain_block(rng, "stress depth 4 #%d" % index, config,
+                                           ["source", "second", last, "alone"]))
+    return scenarios
+
+
+def history(result):
+    # codewords attempted in each round, + for a success and - for a failure
+    rounds = []
+    for number in range(1, result.rounds + 1):
+        attempts = ["%d%s" % (a.codeword, "+" if a.success else "-") for a in result.attempts if a.round == number]
+        rounds.append("r%d %s" % (number, " ".join(attempts) if attempts else "none"))
+    return ", ".join(rounds)
+
+
 SCENARIOS = (
     ("smoke.hex", smoke, 1),
     ("workload.hex", workload, 2),
@@ -101,6 +131,7 @@ SCENARIOS = (
     ("depths.hex", depths, 4),
     ("lengths.hex", lengths, 5),
     ("review.hex", review, 6),
+    ("stress.hex", stress, 7),
 )
 
 
@@ -129,6 +160,8 @@ def main(output=CASES_DIR):
                                               block.config.round_limit, block.kind, block.failed_codewords,
                                               block.corrected_codewords, block.corrected_symbols,
                                               block.retries, block.rounds), flush=True)
+            if block.rounds > 2:
+                print("    %s" % history(block.result), flush=True)
         path = os.path.join(output, file_name)
         words = casefile.write(path, blocks)
         cross_check(path, blocks)

@@ -4,7 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 PERIOD_NS=8.695
-OUT=build/tb
+
+# build and logs go under BENCH_OUT when it is set
+OUT=${BENCH_OUT:-build/tb}
 mkdir -p "$OUT/logs"
 
 RUNS=(
@@ -19,6 +21,7 @@ RUNS=(
   "+test=resets_both +seed=9"
   "+test=resets_transfer +seed=10"
   "+test=resets_read +seed=11"
+  "+test=stress +seed=12"
 )
 
 # RTL in tool order: package first, then the rest alphabetically (RTL_FILES replaces the list)

@@ -915,6 +915,153 @@ module kourou_rsd_tb;
     check_counters(file_name);
   endtask
 
+  // stress: long retries under continuous input, a run of depth-8 blocks and then one of depth-4 blocks
+  task automatic run_stress();
+    int first;
+    int count;
+    int split;
+    logic aborted;
+    longint low_cycles [2];
+    longint low_spells [2];
+    longint longest_spell [2];
+    longint first_low [2];
+    longint closed_at [MAX_BLOCKS];
+    longint started_at [MAX_BLOCKS];
+    int overlaps;
+    load_scenario(0, "stress.hex", first, count);
+    initial_reset();
+    valid_percent = 100;
+    ready_percent = 100;
+    drain_on_config = 1'b0;
+
+    // part (a) is the leading run of depth-8 blocks, part (b) the rest
+    split = first;
+    while (split < first + count && config_depth(block_config[split]) == 8)
+      split++;
+    if (split == first || split == first + count) begin
+      fail("stress.hex does not hold a depth-8 part followed by another part");
+      finish_run();
+    end
+    for (int b = first; b < first + count; b++)
+      if (block_config[b] != block_config[(b < split) ? first : split] || block_length_errors[b] != 0)
+        fail($sformatf("stress.hex block %0d breaks the continuous stream of its part", b - first));
+    for (int b = first; b < first + count; b++)
+      note($sformatf("block %0d: config %h, expected retries %0d, rounds %0d, failed %0d", b - first + 1,
+                     block_config[b], block_retries[b], block_rounds[b], block_failed[b]));
+
+    if (config_value != block_config[first])
+      write_config(block_config[first]);
+    poll_stop = 1'b0;
+    for (int b = 0; b < MAX_BLOCKS; b++)
+      retries_seen[b] = 1'b0;
+    for (int part = 0; part < 2; part++) begin
+      low_cycles[part] = 0;
+      low_spells[part] = 0;
+      longest_spell[part] = 0;
+      first_low[part] = -1;
+    end
+    fork
+      begin
+        note($sformatf("part (a): %0d blocks at depth 8, source always valid, sink always ready", split - first));
+        stream_blocks(first, split - first, aborted);
+        note($sformatf("part (b): %0d blocks at depth %0d, CONFIG %h written behind part (a)", first + count - split,
+                       config_depth(block_config[split]), block_config[split]));
+        stream_blocks(split, first + count - split, aborted);
+        if (aborted)
+          fail("stress stream interrupted");
+        drain_output("stress");
+        poll_stop = 1'b1;
+      end
+      poll_retries();
+
+      // watch the handshake between the source's edge and the next rising edge
+      begin
+        int next_block;
+        longint boundary;
+        longint spell;
+        int next_output;
+        int beats_out;
+        next_block = first;
+        boundary = beats_accepted + block_input_count[first];
+        spell = 0;
+        next_output = 0;
+        beats_out = 0;
+        while (!poll_stop) begin
+          int part;
+          @(negedge clk);
+          #0.1;
+          part = (next_block < split) ? 0 : 1;
+          if (s_axis_tvalid && !s_axis_tready && rst_n) begin
+            if (spell == 0)
+              low_spells[part]++;
+            if (first_low[part] < 0)
+              first_low[part] = clk_cycle;
+            spell++;
+            low_cycles[part]++;
+            if (spell > longest_spell[part])
+              longest_spell[part] = spell;
+          end else
+            spell = 0;
+          if (m_axis_tvalid && m_axis_tready && rst_n && next_output < count) begin
+            if (beats_out == 0)
+              started_at[next_output] = clk_cycle;
+            beats_out++;
+            if (beats_out == block_output_count[first + next_output]) begin
+              beats_out = 0;
+              next_output++;
+            end
+          end
+          if (next_block < first + count && beats_accepted >= boundary) begin
+            closed_at[next_block - first] = clk_cycle;
+            note($sformatf("block %0d in, s_axis_tready low for %0d cycles so far", next_block - first + 1,
+                           low_cycles[0] + low_cycles[1]));
+            next_block++;
+            if (next_block < first + count)
+              boundary += block_input_count[next_block];
+          end
+        end
+      end
+    join
+
+    // stalls of the input
+    for (int part = 0; part < 2; part++)
+      note($sformatf("part (%s): s_axis_tready low for %0d cycles in %0d spells, longest %0d, first at cycle %0d",
+                     part ? "b" : "a", low_cycles[part], low_spells[part], longest_spell[part], first_low[part]));
+    if (low_cycles[0] == 0)
+      fail("s_axis_tready never dropped during part (a), so no block waited for a syndrome half");
+
+    // output pace and completeness
+    for (int b = 1; b < blocks_out && b < MAX_BLOCKS; b++)
+      note($sformatf("block %0d: %0d cycles since the previous TLAST", b + 1, tlast_cycle[b] - tlast_cycle[b - 1]));
+    if (blocks_out != count)
+      fail($sformatf("%0d of %0d blocks came out", blocks_out, count));
+
+    // A block sent later than its fixed wait was sent when its decode ended. When the block after next
+    // closed before that, two closed blocks queued behind one still in DECODE.
+    overlaps = 0;
+    for (int b = 0; b + 2 < count && b + 2 < blocks_out; b++) begin
+      longint wait_end;
+      wait_end = closed_at[b] + 255 * config_depth(block_config[first + b]) - 256;
+      note($sformatf("block %0d: closed at cycle %0d, output from cycle %0d (%0d after its wait), block %0d closed at %0d",
+                     b + 1, closed_at[b], started_at[b], started_at[b] - wait_end, b + 3, closed_at[b + 2]));
+      if (started_at[b] > wait_end + 8 && closed_at[b + 2] < started_at[b])
+        overlaps++;
+    end
+    note($sformatf("%0d blocks were still in DECODE when the block after next closed", overlaps));
+
+    // retries of each block, from the counter
+    for (int b = 0; b < count; b++)
+      if (retries_seen[b] && retries_seen[b + 1]) begin
+        longint measured;
+        measured = retries_at[b + 1] - retries_at[b];
+        note($sformatf("block %0d: %0d retries by the counter, %0d expected", b + 1, measured, block_retries[first + b]));
+        if (measured != block_retries[first + b])
+          fail($sformatf("block %0d: RETRIES rose by %0d, expected %0d", b + 1, measured, block_retries[first + b]));
+      end else
+        note($sformatf("block %0d: retries not isolated by the counter polls", b + 1));
+    check_counters("stress");
+  endtask
+
   // registers: values, field checks, unused addresses, status, back-to-back transfers
   task automatic run_registers();
     int first;
@@ -1636,6 +1783,7 @@ module kourou_rsd_tb;
       "resets_both": run_resets_both();
       "resets_transfer": run_resets_transfer();
       "resets_read": run_resets_read();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

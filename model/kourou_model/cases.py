@@ -428,3 +428,64 @@ def random_block(rng, name, config, counts):
     original = random_codewords(rng, config.depth)
     errors = {c: random_errors(rng, rng.sample(range(N), count)) for c, count in enumerate(counts)}
     return scenario(name, config, original, errors)
+
+
+# error counts of the chain roles
+CHAIN_ERRORS = {"source": 16, "lost": 40}
+
+
+def chain_history(result):
+    first = {a.codeword for a in result.attempts if a.round == 1 and not a.success}
+    succeeded = {r: {a.codeword for a in result.attempts if a.round == r and a.success} for r in (2, 3)}
+    retried = {a.codeword for a in result.attempts if a.round == 3}
+    final = {c for c, failed in enumerate(result.failed) if failed}
+    return first, succeeded, retried, final
+
+
+def chain_matches(result, roles):
+    def having(*names):
+        return {c for c, role in enumerate(roles) if role in names}
+    first, succeeded, retried, final = chain_history(result)
+    return (first == having("second", "third", "lost", "retried") and succeeded[2] == having("second")
+            and succeeded[3] == having("third") and final == having("lost", "retried")
+            and having("retried") <= retried)
+
+
+# retries that lean on the corrections of neighbours, round after round
+#   alone    decodes in round 1 with a few errors
+#   source   decodes in round 1, and its 16 corrections erase most errors of a "second" neighbour
+#   second   fails round 1 and decodes in round 2
+#   third    fails rounds 1 and 2 and decodes in round 3 from a "second" neighbour's corrections
+#   retried  like third, but with too many errors outside the erasures, so it stays failed
+#   lost     40 errors, fails every attempt
+def chain_block(rng, name, config, roles):
+    depth = config.depth
+    for _ in range(100):
+        original = random_codewords(rng, depth)
+        corrected = [[False] * N for _ in range(depth)]
+        errors = {}
+
+        # place the independent roles first
+        for c, role in enumerate(roles):
+            if role in ("alone", "source", "lost"):
+                count = CHAIN_ERRORS.get(role, rng.randrange(0, 5))
+                errors[c] = random_errors(rng, rng.sample(range(N), count))
+
+        # then each role from the corrections of the role it leans on
+        for role, leans_on, inside, outside in (("second", "source", 12, 6), ("third", "second", 14, 4),
+                                                ("retried", "second", 14, 12)):
+            for c, positions in errors.items():
+                for p in positions:
+                    corrected[c][p] = True
+            for c in range(depth):
+                if roles[c] != role:
+                    continue
+                mask = {n for n in decoder.neighbours(c, depth, config.span) if roles[n] == leans_on}
+                erasable = decoder.scan(c, depth, config.span, config.cap, mask, corrected)
+                others = [p for p in range(N) if p not in erasable]
+                errors[c] = random_errors(rng, rng.sample(erasable, inside) + rng.sample(others, outside))
+
+        case = scenario(name, config, original, errors)
+        if chain_matches(case.result(), roles):
+            return case
+    raise ScenarioError("no chain history found for %s" % name)

@@ -172,6 +172,17 @@ class RetryRuleTest(unittest.TestCase):
             self.assertEqual(result.retries, 2)
             self.assertEqual(sum(1 for a in result.attempts if a.round == 2 and a.success), 2)
 
+    def test_chain_blocks_recover_in_rounds_2_and_3(self):
+        rng = random.Random(11)
+        for roles in (["source", "second", "third", "lost", "alone", "alone", "lost", "alone"],
+                      ["source", "second", "retried", "alone"]):
+            config = Config(len(roles), 1, 32, 4)
+            case = cases.chain_block(rng, "chain", config, roles)
+            result = case.result()
+            self.check_block(case, result)
+            self.assertTrue(cases.chain_matches(result, roles))
+            self.assertIn((3, 2), [(a.round, a.codeword) for a in result.attempts])
+
 
 if __name__ == "__main__":
     unittest.main()
