@@ -16,13 +16,16 @@ whole sign-off run are still to come.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | bench `test=workload` | b32370f |
-| codeword retries per codeblock | at least 2 | 2 | bench `test=workload` | b32370f |
-| correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` | b32370f |
+| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | bench `test=workload` | 31203ca |
+| codeword retries per codeblock | at least 2 | 2 | bench `test=workload` | 31203ca |
+| correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` | 31203ca |
 | cells | at most 64,000 (32,000 planned) | 46,318 at synthesis | trial synthesis | f611768 |
 | setup slack, slow corner, `func` | at least 0 ns | +0.808 ns placed, ideal clocks | first placement | 0f24dd6 |
 | utilization over the core less the keep-out | 54% at the floorplan | 54.1% at the floorplan, 60.3% placed | first placement | 0f24dd6 |
 | outline | 1.4:1 | die 1,711.20 x 1,220.94 um | first placement | 0f24dd6 |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | signoff coverage | 31203ca |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, four survivors | signoff mutants | 31203ca |
+| control outputs known after reset | none unknown | none unknown in 3,000 cycles | four-state check | bf466b1 |
 | hold, IR drop, DRC, LVS, antennas | all clean | not yet run | | |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`.
@@ -41,9 +44,11 @@ The run records are in `runs/`, with a table of all runs in `runs/index.rst`.
 make ci
 ```
 
-This runs the model's tests, `signoff run --only lock,design,bench,mutants`, the flow through
-global placement with the floorplan check (and its test on a broken floorplan), and
-`signoff run --early` on the placed database. `.ci/run` installs what it can and calls it.
+This runs the model's tests, the four-state reset check in Icarus, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check
+(and its test on a broken floorplan), and `signoff run --early` on the placed database.
+`.ci/run` installs what it can and calls it. The testbench alone runs with
+`scripts/run_bench.sh`.
 
 ## Layout of the repository
 
