@@ -1114,6 +1114,24 @@ module kourou_rsd_tb;
       wait_config_loaded("valid CONFIG write");
     end
 
+    // Poll STATUS back to back after each write. Bit 1 must clear once and then stay clear until
+    // the next write. Every second write keeps its request held, so the polls fall on both phases.
+    note("STATUS bit 1 after CONFIG writes");
+    for (int trial = 0; trial < 16; trial++) begin
+      logic cleared;
+      reg_write(ADDRESS_CONFIG, (trial % 2 == 0) ? other_config : smoke_config, trial % 2 == 0);
+      cleared = 1'b0;
+      for (int poll = 0; poll < 14; poll++) begin
+        reg_read(ADDRESS_STATUS, status, poll < 13);
+        if (cleared && status[1])
+          fail($sformatf("STATUS[1] set again %0d reads after it cleared, with no new CONFIG write", poll));
+        cleared = cleared || !status[1];
+      end
+      if (!cleared)
+        wait_config_loaded("STATUS polled after a CONFIG write");
+    end
+    expect_register(ADDRESS_CONFIG, smoke_config, "CONFIG after the STATUS polls");
+
     // field limits, including the edges
     write_config(CONFIG_RESET);
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG edge");
