@@ -20,9 +20,14 @@ export FLOORPLAN_DIR := $(FLOW)/floorplan
 export SCAN_DIR := $(FLOW)/scan
 export PDN_DIR := $(FLOW)/pdn
 export PLACE_DIR := $(FLOW)/place
+export STITCH_DIR := $(FLOW)/stitch
+export CTS_DIR := $(FLOW)/cts
+export ROUTE_DIR := $(FLOW)/route
+export FINAL_DIR := $(FLOW)/final
+export VIEWS_DIR := build/views
 export RTL_FILES
 
-.PHONY: all synth floorplan scan pdn place ci ci-flow check-floorplan check-floorplan-test early clean-flow \
+.PHONY: all synth floorplan scan pdn place stitch cts route finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
   model-test function FORCE
 
 all: place
@@ -91,6 +96,63 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha256
 
 place: $(PLACE_DIR)/$(TOP).odb
 
+# Scan chains stitched by placement
+$(STITCH_DIR)/inputs.sha256: $(PLACE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(PLACE_DIR)/$(TOP).odb flow/kit.tcl flow/stitch.tcl constraints/func.sdc)
+
+$(STITCH_DIR)/$(TOP).odb: $(STITCH_DIR)/inputs.sha256
+	$(call run_stage,stitch,$(OPENROAD) -exit -no_init flow/stitch.tcl)
+
+stitch: $(STITCH_DIR)/$(TOP).odb
+
+# Clock tree and timing repair
+$(CTS_DIR)/inputs.sha256: $(STITCH_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(STITCH_DIR)/$(TOP).odb flow/kit.tcl flow/cts.tcl constraints/func.sdc)
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+# Global and detailed routing
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(CTS_DIR)/$(TOP).odb flow/kit.tcl flow/route.tcl constraints/func.sdc)
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,route,$(OPENROAD) -exit -no_init flow/route.tcl)
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+# Final database and GDS
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,finish,$(OPENROAD) -exit -no_init flow/finish.tcl)
+
+finish: $(FINAL_DIR)/$(TOP).odb
+
+layout: finish
+
+# Hand-off views
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb flow/kit.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+
+# Each view is written in a session of its own, so that no corner or mode
+# leaks into another's view.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
+	$(call run_stage,views_abstract,env VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_slow,env VIEW=slow $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_fast,env VIEW=fast $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_func,env VIEW=func $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_shift,env VIEW=shift $(OPENROAD) -exit -no_init flow/views.tcl)
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+# Chain check of the stitched design
+check-chains: $(STITCH_DIR)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(STITCH_DIR)/$(TOP).odb
+
 # Checks of the placed design
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
@@ -114,13 +176,25 @@ ci-flow: place check-floorplan check-floorplan-test
 model-test:
 	python3 model/run_tests.py
 
-# Sign-off of the function: lock, design, bench and mutants
+# Sign-off of the function: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: model-test function ci-flow early
+ci: model-test four-state function ci-flow early
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
+	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
+
+# Four-state check of the outputs after reset
+.PHONY: four-state
+four-state:
+	scripts/four_state.sh
+
+# Whole sign-off of the routed block, with the project's own checks
+.PHONY: signoff
+signoff: views four-state check-chains
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full

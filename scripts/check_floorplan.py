@@ -18,6 +18,8 @@ UTILIZATION = 0.54
 CHANNEL = 60.0
 CHAINS = 8
 CHAIN_SPREAD = 10
+LOCKUP = "sg13g2_dllrq"
+FIRST_STAGE = re.compile(r".*first_stage_reg$")
 
 FRAME_BUFFER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SYNDROME_STORE = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -167,7 +169,7 @@ def check_keepout(block, die, keepout):
                 if overlap(box_um(block, box), region):
                     wires.add(net.getName())
         wire = net.getWire()
-        if wire is not None and overlap(box_um(block, wire.getBBox()), region):
+        if wire is not None:
             shapes = wire_shapes(block, wire)
             if any(overlap(shape, region) for shape in shapes):
                 wires.add(net.getName())
@@ -187,11 +189,13 @@ def check_keepout(block, die, keepout):
 
 def wire_shapes(block, wire):
     shapes = []
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        shapes.append(box_um(block, shape.getBox()))
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            shapes.append(box_um(block, shape.shape.getBox()))
     return shapes
 
 
@@ -352,13 +356,15 @@ def check_layers(block, flow_dir):
                     used.add(net.getName())
         wire = net.getWire()
         if wire is not None:
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(wire)
-            shape = odb.dbShape()
-            while decoder.next(shape):
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() == CHIP_LAYER:
-                    used.add(net.getName())
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    layer = shape.layer
+                    if layer is not None and layer.getName() == CHIP_LAYER:
+                        used.add(net.getName())
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
@@ -400,17 +406,55 @@ def driver_of(net):
     return None
 
 
-def through_buffers(net):
-    # Follow buffers back to the net that feeds them.
+def through_buffers(net, latches=False):
+    # Follow buffers, and lockup latches if asked, back to the net that feeds them.
     for _ in range(64):
         driver = driver_of(net)
         if driver is None:
             return net
         inst = driver.getInst()
-        if not inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+        master = inst.getMaster().getName()
+        if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            net = inst.findITerm("A").getNet()
+        elif latches and master.startswith(LOCKUP):
+            net = inst.findITerm("D").getNet()
+        else:
             return net
-        net = inst.findITerm("A").getNet()
     return net
+
+
+def latch_between(net, source):
+    # Name the lockup latch on the path from source to net, if any.
+    for _ in range(64):
+        driver = driver_of(net)
+        if driver is None or net == source:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith(LOCKUP):
+            return inst
+        if not master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def clock_root(inst):
+    # Follow the clock pin back through buffers and clock gates to its port.
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        driver = driver_of(net)
+        if driver is None:
+            return net.getName() if net is not None else None
+        gate = driver.getInst()
+        master = gate.getMaster().getName()
+        if master.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
+            net = gate.findITerm("CLK").getNet()
+        elif gate.findITerm("A") is not None and len([i for i in gate.getITerms() if i.isInputSignal()]) == 1:
+            net = gate.findITerm("A").getNet()
+        else:
+            return None
+    return None
 
 
 def check_scan(block):
@@ -446,22 +490,39 @@ def check_scan(block):
 
     successors = {}
     for inst in scan:
-        source = through_buffers(inst.findITerm("SCD").getNet())
+        source = through_buffers(inst.findITerm("SCD").getNet(), latches=True)
         successors.setdefault(source.getName() if source else None, []).append(inst)
     lengths = []
     for index in range(CHAINS):
-        net = block.findNet(f"scan_in[{index}]")
+        net = through_buffers(block.findBTerm(f"scan_in[{index}]").getNet())
         count = 0
         seen = set()
+        previous = None
         while net is not None:
             followers = [inst for inst in successors.get(net.getName(), []) if inst.getName() not in seen]
             if len(followers) != 1:
                 break
             inst = followers[0]
+            if previous is not None and clock_root(previous) != clock_root(inst):
+                latch = latch_between(inst.findITerm("SCD").getNet(), net)
+                if latch is None:
+                    fail(f"chain {index} passes from {clock_root(previous)} to {clock_root(inst)} "
+                         f"at {inst.getName()} without a lockup latch")
+                elif latch.findITerm("GATE_N").getNet().getName() != clock_root(previous):
+                    fail(f"lockup latch {latch.getName()} in chain {index} is not clocked by {clock_root(previous)}")
+                else:
+                    passed(f"chain {index} passes from {clock_root(previous)} to {clock_root(inst)} "
+                           f"through lockup latch {latch.getName()}")
             seen.add(inst.getName())
+            previous = inst
             count += 1
             net = inst.findITerm("Q").getNet()
         lengths.append(count)
+        port = block.findBTerm(f"scan_out[{index}]")
+        if previous is None or port is None or through_buffers(port.getNet()) != net:
+            fail(f"chain {index} does not end on scan_out[{index}]")
+        elif FIRST_STAGE.match(previous.getName()):
+            fail(f"chain {index} ends on the synchronizer stage {previous.getName()}")
     print("check_floorplan: chain lengths " + " ".join(str(length) for length in lengths))
     if sum(lengths) != len(scan):
         fail(f"the chains hold {sum(lengths)} of {len(scan)} scan flops")

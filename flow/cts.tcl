@@ -1,0 +1,248 @@
+# Clock tree and timing repair
+
+source [file dirname [info script]]/kit.tcl
+set out $::env(CTS_DIR)
+
+read_db $::env(STITCH_DIR)/$top.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_kit_rc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set sdc constraints/func.sdc
+
+# Define the clocks alone
+# The port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the full constraints are read after it. An
+# input delay with a reference pin can't replace an earlier one in OpenSTA.
+set sdc_file [open $sdc]
+foreach line [split [read $sdc_file] \n] {
+  if {[regexp {^\s*create_clock\s} $line]} { eval $line }
+}
+close $sdc_file
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_buf_16 sg13g2_inv_16}
+
+# Take the SRAM clock pins off the tree
+# The SRAMs are clocked from an earlier branch, hung on after the tree is built.
+set clock_net [$block findNet clk]
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  require {[$pin getNet] eq $clock_net} "[$inst getName]/A_CLK is not on clk"
+  $pin disconnect
+  lappend srams $inst
+}
+
+# Build the tree
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# at most eight sinks.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# Split clock nets over the fanout limit
+# The tree builder can leave a small tree's root with more than eight
+# branches. Every branch then gets its own buffer, so the branches stay level.
+# The buffers are made in odb, because insert_buffer crashes while naming them.
+# A buffer never takes its net's name, or a SPEF reader would read the net's
+# nodes as the buffer's pins.
+set max_clock_fanout 8
+set split_master [$db findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] <= $max_clock_fanout} continue
+  set groups [expr {int(ceil([llength $loads] / double($max_clock_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  puts "cts: [$net getName] drives [llength $loads] clock pins, split in $groups"
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set buffer [odb::dbInst_create $block $split_master [$net getName]_split_buffer_$group]
+    set branch [odb::dbNet_create $block [$net getName]_split_$group]
+    $branch setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+}
+detailed_placement
+
+# Read the full constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+# Measure the registers' mean arrival of clk
+lassign [::clock_arrival::measure clk] name sinks means
+set register_arrival [dict get $means slow]
+
+# Delay reg_clk to the arrival of clk
+# In shift both clock pins come from one tester clock, so the paths between
+# the domains are timed for hold there. A chain of buffers at the root of the
+# small reg_clk tree brings its registers level with the clk registers, using
+# the tree's own cell so that both trees follow each other across corners.
+set register_port_net [$block findNet reg_clk]
+set chain_master [$db findMaster sg13g2_buf_8]
+set chain_length 0
+while {1} {
+  lassign [::clock_arrival::measure reg_clk] name sinks port_means
+  set gap [expr {$register_arrival - [dict get $port_means slow]}]
+  if {$gap < 0.07e-9 || $chain_length >= 40} break
+  set root_loads [lmap iterm [$register_port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set delay [odb::dbInst_create $block $chain_master reg_clk_delay_$chain_length]
+  set delayed [odb::dbNet_create $block reg_clk_delayed_$chain_length]
+  $delayed setSigType CLOCK
+  lassign [[lindex $root_loads 0] getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$delay findITerm A] connect $register_port_net
+  [$delay findITerm X] connect $delayed
+  incr chain_length
+  estimate_parasitics -placement
+}
+puts [format "cts: reg_clk delayed by %d buffers, %.3f ns short of clk at the slow corner" \
+  $chain_length [sta::time_sta_ui $gap]]
+puts [format "cts: mean clk arrival at the registers %.3f ns at the slow corner" [sta::time_sta_ui $register_arrival]]
+
+# Hang each SRAM on an early branch
+# Each SRAM clock pin gets its own buffer beside the pin, for a sharp edge, fed
+# from the ungated tree buffer whose arrival lets the pin lead the registers by
+# about 0.7 ns at the slow corner. The inputs then need less hold delay and the
+# read path gains the same time.
+set lead 0.7e-9
+set driver_delay 0.15e-9
+set wire_delay_per_um 0.25e-12
+set tree_buffers {}
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      lappend tree_buffers $inst
+      lappend next $output
+    }
+  }
+  set frontier $next
+}
+proc arrival_at {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict get $times clk slow]
+}
+set sram_driver_master [$db findMaster sg13g2_buf_8]
+foreach sram $srams {
+  sta::worst_slack_cmd max
+  set pin [$sram findITerm A_CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1.0
+  foreach inst $tree_buffers {
+    set net [[$inst findITerm X] getNet]
+    set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    if {$loads >= 8} continue
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set arrival [expr {[arrival_at [$inst getName]/X] + $driver_delay + $distance * $wire_delay_per_um}]
+    set cost [expr {abs($arrival - ($register_arrival - $lead))}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  require {$best ne ""} "no tree buffer can drive [$sram getName]"
+  set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
+  set driver [odb::dbInst_create $block $sram_driver_master ${name}_clock_driver]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $driver setLocation [expr {round($pin_x - [$sram_driver_master getWidth] / 2)}] \
+    [expr {[$sram getOrient] eq "MX" ? round($pin_y + 6 * $dbu) : round($pin_y - 10 * $dbu)}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect [[$best findITerm X] getNet]
+  [$driver findITerm X] connect $net
+  $pin connect $net
+  $net setSigType CLOCK
+  puts "cts: [$sram getName] clocked from [$best getName] through [$driver getName]"
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the SRAM clock lead
+proc report_sram_clocks {} {
+  global srams register_arrival
+  sta::worst_slack_cmd max
+  foreach sram $srams {
+    set name [$sram getName]
+    foreach corner {slow fast} {
+      set pin [get_pins $name/A_CLK]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner]
+      puts [format "cts: %s/A_CLK arrives %.3f ns at %s" $name [sta::time_sta_ui $arrival] $corner]
+    }
+  }
+  report_check_types -max_slew -violators
+}
+report_sram_clocks
+report_clock_skew -setup -scenes slow
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair hold on the scan paths
+# The shift mode's own hold misses are mainly on the scan inputs, which the
+# functional mode does not time. With scan_en held at 1 the same clocks time
+# them, and their repair touches only the scan input branches.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement
+tee -variable placement_log {check_placement -verbose}
+require {![regexp {ERROR|WARNING} $placement_log]} "check_placement reports problems"
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report timing
+estimate_parasitics -placement
+report_sram_clocks
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 3
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  puts [format "cts: %s corner worst setup slack %.3f ns, worst hold slack %.3f ns" $corner $setup $hold]
+}
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
+
+write_db $out/$top.odb
