@@ -48,5 +48,37 @@ the standard-cell area without fill, macros excluded (the five macros take 317,7
      - n/a
      - n/a
 
+Two routed runs follow, recorded in *First routed layouts and sign-off*. Both used the netlist
+of commit 1204f3f and the layout scripts of commit 980506c, and reached a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 10 10 10 10 10 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first routed run
+     - whole sign-off
+     - +0.838
+     - 0.00
+     - -1.521 (shift)
+     - 0
+     - 0
+     - not recorded
+   * - second routed run
+     - whole sign-off
+     - +1.307
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 864,525
+
 The figures of each row come from the logs of that run, which are not committed. The layout
 picture of the placed design is ``kourou_rsd_place.png``.

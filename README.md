@@ -9,8 +9,11 @@ hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs.
 
 ![Placed layout](runs/kourou_rsd_place.png)
 
-The design is not signed off. It has reached placement; clock tree, routing, GDS and the first
-whole sign-off run are still to come.
+The design is not signed off. It is routed and streamed to GDS, and the first whole
+`signoff run` on it (commit 980506c's flow on the netlist of 1204f3f) gave SIGNOFF FAIL with 24
+checks passed, among them drc, lvs, routing, antenna, ir, equiv and slack in every mode and
+corner. It failed rtl, structure, crossings, clocks, electrical and record; each stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -21,12 +24,14 @@ whole sign-off run are still to come.
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` | 31203ca |
 | cells | at most 64,000 (32,000 planned) | 46,318 at synthesis | trial synthesis | f611768 |
 | setup slack, slow corner, `func` | at least 0 ns | +0.808 ns placed, ideal clocks | first placement | 0f24dd6 |
+| setup and hold slack, every mode and corner | at least 0 ns | +1.307 ns and +0.064 ns | first routed sign-off | 980506c |
+| DRC, LVS, antennas, static IR drop | clean, within 3% | clean (IR check passed) | first routed sign-off | 980506c |
+| slew and capacitance | 1.2 ns, Liberty limits | 7 slew and 5 capacitance misses | first routed sign-off | 980506c |
 | utilization over the core less the keep-out | 54% at the floorplan | 54.1% at the floorplan, 60.3% placed | first placement | 0f24dd6 |
 | outline | 1.4:1 | die 1,711.20 x 1,220.94 um | first placement | 0f24dd6 |
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | signoff coverage | 31203ca |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, four survivors | signoff mutants | 31203ca |
 | control outputs known after reset | none unknown | none unknown in 3,000 cycles | four-state check | bf466b1 |
-| hold, IR drop, DRC, LVS, antennas | all clean | not yet run | | |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`.
 
@@ -66,7 +71,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement with the 
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
 
-`make place` builds the placed database in `build/flow/place/`. Each stage is redone only when
+`make place` builds the placed database in `build/flow/place/`, `make layout` the routed
+database and GDS in `build/flow/final/`, `make views` the hand-off views in `build/views/`, and
+`make signoff` the whole sign-off with the project's own checks. Each stage is redone only when
 the content of its inputs changes.
 
 ## Open items
