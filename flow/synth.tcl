@@ -31,8 +31,18 @@ yosys hierarchy -check -top $top
 yosys chformal -remove
 yosys delete t:\$print
 
+# Map register arrays word by word
+# Left to synth, the words of a small array that are all written in the same
+# cycle are merged into one wide word, and their flops are then named after
+# word 0 alone. Mapped first, each flop keeps the name that the RTL gives it.
+yosys proc
+yosys memory_map
+
 # Elaborate and optimize
-yosys synth -top $top -flatten -noabc
+# Registers are not merged into memory read ports, because the solver's table
+# lookup would then move its index register behind the table, and the flops
+# would no longer match a register of the RTL.
+yosys synth -top $top -flatten -noabc -nordff
 yosys opt -purge
 
 # Name each flop after the register it holds
