@@ -439,9 +439,9 @@ def latch_between(net, source):
     return None
 
 
-def clock_root(inst):
+def clock_root(inst, pin="CLK"):
     # Follow the clock pin back through buffers and clock gates to its port.
-    net = inst.findITerm("CLK").getNet()
+    net = inst.findITerm(pin).getNet()
     for _ in range(64):
         driver = driver_of(net)
         if driver is None:
@@ -508,7 +508,7 @@ def check_scan(block):
                 if latch is None:
                     fail(f"chain {index} passes from {clock_root(previous)} to {clock_root(inst)} "
                          f"at {inst.getName()} without a lockup latch")
-                elif latch.findITerm("GATE_N").getNet().getName() != clock_root(previous):
+                elif clock_root(latch, "GATE_N") != clock_root(previous):
                     fail(f"lockup latch {latch.getName()} in chain {index} is not clocked by {clock_root(previous)}")
                 else:
                     passed(f"chain {index} passes from {clock_root(previous)} to {clock_root(inst)} "
