@@ -61,8 +61,8 @@ Place the block unrotated, so that its pin edges face the units they connect to:
 * register port, scan, ``rst_n`` and ``reg_clk`` on the south edge
 * ``clk`` on the north edge, beside the keep-out
 
-The outline from the first synthesis is 1,706.88 x 1,220.94 um. The north-east corner of the
-block, a quarter of its width by a third of its height (426.72 x 408.24 um), is kept out for
+The outline from the first synthesis is 1,711.20 x 1,220.94 um. The north-east corner of the
+block, a quarter of its width by a third of its height (427.68 x 408.24 um), is kept out for
 the chip PLL and its guard ring. The block has no cells, routing or power grid there
 on any layer, and the LEF marks it. Each instance carries the same keep-out.
 

@@ -717,12 +717,12 @@ utilization is 54%, and the core is then rounded to whole sites and rows. The ou
 from the first synthesis and is not changed afterwards.
 
 The early estimate of the standard cells, made before design, was 0.49 mm² (about 32,000 cells
-and 3,600 flops). The first synthesis gives 0.671 mm² (46,124 cells, 4,426 flops). Most of the
-difference is the solver, whose 65 processing elements each hold two general multipliers.
-Erasures need that many, because the locator can then reach degree 32. The table derives the
-outline from both areas, and the block is built to the second. The synthesis area is taken
-before placement adds buffers. The first global placement of the full design reaches 60.1% after
-buffering.
+and 3,600 flops). The first synthesis of the full design gives 0.677 mm² (46,318 cells, 4,512
+flops). Most of the difference is the solver, whose 65 processing elements each hold two general
+multipliers. Erasures need that many, because the locator can then reach degree 32. The table
+derives the outline from both areas, and the block is built to the second. The synthesis area is
+taken before placement adds buffers. The outline is held at 1.4:1 to whole sites and rows, so
+the utilization of the built outline lands at 54.1% rather than exactly on the target.
 
 .. list-table:: Derivation of the outline
    :header-rows: 1
@@ -734,7 +734,7 @@ buffering.
      - Derivation
    * - standard cells
      - 0.490 mm²
-     - 0.671 mm²
+     - 0.677 mm²
      -
    * - macros
      - 0.318 mm²
@@ -742,32 +742,35 @@ buffering.
      - 3 x 416.64 x 191.34 + 784.48 x 64.36 + 236.80 x 118.78 um
    * - core less keep-out
      - 1.496 mm²
-     - 1.834 mm²
-     - (cells + macros) / 0.54, rounded up
+     - 1.839 mm²
+     - (cells + macros) / 0.54, to whole sites and rows
    * - die
      - 1,546.08 x 1,103.76 um
-     - 1,706.88 x 1,220.94 um
-     - 1.4:1
+     - 1,711.20 x 1,220.94 um (2.089 mm²)
+     - 1.40:1
    * - core
      - 1,515.36 x 1,073.52 um
-     - 1,676.16 x 1,190.70 um
-     - 3,492 sites by 315 rows
+     - 1,680.48 x 1,190.70 um (2.001 mm²)
+     - 3,501 sites by 315 rows
    * - keep-out, die corner
      - 386.40 x 366.66 um
-     - 426.72 x 408.24 um
+     - 427.68 x 408.24 um
      - quarter width, third height
    * - keep-out inside the core
      - 0.130 mm²
      - 0.162 mm²
-     - 411.36 x 393.12 um
+     - 412.32 x 393.12 um
    * - utilization
      - 54.0%
-     - 53.9%
+     - 54.1%
      -
    * - cell density outside macros and keep-out
      - 41.6%
-     - 44.3%
+     - 44.5%
      -
+
+The die's lower-left corner is the origin. The core starts at (15.36, 15.12) um, and the keep-out
+covers x from 1,283.52 um and y from 812.70 um up to the die's corner.
 
 Keep-out
 --------
