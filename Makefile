@@ -11,6 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 # RTL in tool order: the package first, then the rest by name
 RTL_FILES ?= rtl/rsd_pkg.sv $(sort $(filter-out rtl/rsd_pkg.sv,$(wildcard rtl/*.sv)))
@@ -23,11 +25,12 @@ export PLACE_DIR := $(FLOW)/place
 export STITCH_DIR := $(FLOW)/stitch
 export CTS_DIR := $(FLOW)/cts
 export ROUTE_DIR := $(FLOW)/route
+export ECO_DIR := $(FLOW)/eco
 export FINAL_DIR := $(FLOW)/final
 export VIEWS_DIR := build/views
 export RTL_FILES
 
-.PHONY: all synth floorplan scan pdn place stitch cts route finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
+.PHONY: all synth floorplan scan pdn place stitch cts route eco finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
   model-test function FORCE
 
 all: place
@@ -123,9 +126,18 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DIR)/$(TOP).odb
 
+# Electrical repair against the extracted wires
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(TOP).odb flow/kit.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc)
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
+
+eco: $(ECO_DIR)/$(TOP).odb
+
 # Final database and GDS
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(ROUTE_DIR)/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_DIR)/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,finish,$(OPENROAD) -exit -no_init flow/finish.tcl)
@@ -184,7 +196,7 @@ ci: model-test four-state function ci-flow early
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
-	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
 
@@ -193,8 +205,71 @@ FORCE:
 four-state:
 	scripts/four_state.sh
 
+# Clock arrivals at the register and SRAM clock pins
+.PHONY: clock-tree clock-tree-test utilization utilization-test
+clock-tree: $(FINAL_DIR)/$(TOP).odb
+	python3 scripts/clock_tree.py $(FINAL_DIR)/$(TOP).odb --out build/clock_tree --openroad $(OPENROAD)
+
+# Show that the measurement rejects an SRAM clock pin left open
+clock-tree-test: $(CTS_DIR)/$(TOP).odb
+	@mkdir -p build
+	@echo "clock-tree-test: an open SRAM clock pin must fail the measurement"
+	@if python3 scripts/clock_tree.py $(CTS_DIR)/$(TOP).odb --out build/clock_tree_bad --openroad $(OPENROAD) \
+	  --edit tests/cases/clock_tree_bad/sram_clock_open.tcl > build/clock_tree_bad.log 2>&1; then \
+	  echo "clock-tree-test: FAIL the open clock pin passed"; exit 1; fi
+	@grep -F -f tests/cases/clock_tree_bad/expected.txt build/clock_tree_bad.log || \
+	  { echo "clock-tree-test: FAIL the measurement did not name the open pin"; exit 1; }
+	@echo "clock-tree-test: PASS"
+
+# Utilization over the core less the keep-out
+utilization: $(FINAL_DIR)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/utilization.py $(FINAL_DIR)/$(TOP).odb --max 0.70 --csv build/utilization.csv
+
+# Show that the utilization check rejects an overfull layout
+utilization-test:
+	@mkdir -p build
+	@echo "utilization-test: a layout at 80.7% must fail the 70% bound"
+	@if $(OPENROAD) -python -exit scripts/utilization.py tests/cases/utilization_bad/kourou_rsd.def > build/utilization_bad.log 2>&1; then \
+	  echo "utilization-test: FAIL the overfull layout passed"; exit 1; fi
+	@grep -F -f tests/cases/utilization_bad/expected.txt build/utilization_bad.log || \
+	  { echo "utilization-test: FAIL the check did not report the overfull layout"; exit 1; }
+	@echo "utilization-test: PASS"
+
+# Current density of the supply grid against the LEF's DC limits
+# It reads the current tables of the sign-off's ir check.
+.PHONY: current-density current-density-test
+current-density: $(FINAL_DIR)/$(TOP).odb
+	$(OPENROAD) -threads 1 -python -exit scripts/current_density.py build/signoff/full/ir $(FINAL_DIR)/$(TOP).odb --out build/current_density
+
+# Show that the check rejects an impossible current and a stray segment
+current-density-test:
+	@mkdir -p build
+	@echo "current-density-test: an impossible current and a stray segment must fail the check"
+	@if $(OPENROAD) -threads 1 -python -exit scripts/current_density.py tests/cases/current_density_bad/ir \
+	  tests/cases/current_density_bad/kourou_rsd.def --out build/current_density_bad > build/current_density_bad.log 2>&1; then \
+	  echo "current-density-test: FAIL the bad grid passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" build/current_density_bad.log || \
+	  { echo "current-density-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/current_density_bad/expected.txt
+	@echo "current-density-test: PASS"
+
+# Scan shift simulation of the final netlist
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(FINAL_DIR)/$(TOP).odb
+	scripts/scan_shift.sh $(FINAL_DIR)/$(TOP).v
+
+# Show that the simulation rejects a chain with one scan input rewired
+scan-shift-test: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p build/scan_shift
+	@echo "scan-shift-test: a rewired scan input must fail the check"
+	@if scripts/scan_shift.sh $(FINAL_DIR)/$(TOP).v --bad > build/scan_shift/bad.log 2>&1; then \
+	  echo "scan-shift-test: FAIL the broken netlist passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" build/scan_shift/bad.log || \
+	  { echo "scan-shift-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/scan_shift_bad/expected.txt
+	@echo "scan-shift-test: PASS"
+
 # Whole sign-off of the routed block, with the project's own checks
 .PHONY: signoff
-signoff: views four-state check-chains
+signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) current-density current-density-test

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/kit.tcl
 set out $::env(FINAL_DIR)
 
-read_db $::env(ROUTE_DIR)/$top.odb
+read_db $::env(ECO_DIR)/$top.odb
 set block [ord::get_db_block]
 
 # Check the routed design
