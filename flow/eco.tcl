@@ -47,13 +47,18 @@ read_sdc constraints/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_buf_16 sg13g2_inv_16}
 
 # Extract the routed wires
-proc extract {database name} {
+# Extract the wires at sign-off's scales, and at a guard scale
+# Sign-off scales the nominal rules' capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one. The ECO judges the slow corner with 5% more on top, so
+# that the rerouted nets keep a margin.
+proc extract {database name slow_scale} {
   global out
   set ::env(EXTRACT_DB) $database
-  set ::env(EXTRACT_SPEF) $out/$name.spef
+  set ::env(EXTRACT_PREFIX) $out/$name
+  set ::env(EXTRACT_SCALES) [list slow $slow_scale typ 1.0 fast 0.88]
   exec openroad -exit -no_init $::flow_dir/extract.tcl >& $out/extract_$name.log
   foreach corner {slow typ fast} {
-    read_spef -corner $corner $out/$name.spef
+    read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
 
@@ -65,7 +70,7 @@ proc report_electrical {stage} {
     set counts {}
     foreach kind {max_slew max_capacitance max_fanout} {
       tee -variable report [list report_check_types -$kind -violators -scenes $corner]
-      lappend counts $kind [regexp -all -line {VIOLATED\s*$} $report]
+      lappend counts $kind [regexp -all -line {\(VIOLATED\)\s*$} $report]
     }
     puts [format "%s: %s corner, pins over %s" $stage $corner $counts]
   }
@@ -102,7 +107,7 @@ proc clock_pin_slew {pin corner} {
   return [expr {$worst * 1e-9}]
 }
 
-extract $::env(ROUTE_DIR)/$top.odb routed
+extract $::env(ROUTE_DIR)/$top.odb routed 1.176
 report_electrical eco_before
 
 # Record each cell's place and master and each net's pins
@@ -159,33 +164,57 @@ foreach pin [clock_sink_pins] {
 }
 puts "eco: $clock_upsized clock drivers upsized, $clock_buffered clock pins given their own buffer"
 
-# Upsize the drivers of slow nets
-# Sign-off's maximum-RC extraction read slews about 11% above this one, so the
-# nets are held to 1.0 ns here against the 1.2 ns limit. A buffer or inverter
-# that drives a slow net takes the size of 8.
-set_max_transition 1.0 [current_design]
-tee -variable slew_report {report_check_types -max_slew -violators -scenes slow}
-set slow_drivers {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slew_report] {
+# Mend the nets over the slew and capacitance limits
+# A buffer or inverter that drives such a net takes the size of 8. Any other
+# driver, an SRAM output among them, gets a buffer beside its pin that takes
+# over the net's loads.
+set reports {}
+foreach kind {max_slew max_capacitance} {
+  tee -variable report [list report_check_types -$kind -violators -scenes slow]
+  append reports $report
+}
+set heavy_drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $reports] {
   set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  dict set slow_drivers [get_full_name $driver] [get_property $driver ref_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  dict set heavy_drivers [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]
 }
-set slew_upsized 0
-dict for {name master} $slow_drivers {
+set upsized 0
+set isolated 0
+set isolation_master [$db findMaster sg13g2_buf_8]
+dict for {pin_name master} $heavy_drivers {
+  set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  set inst [$pin getInst]
   if {[regexp {^(sg13g2_(buf|inv))_[124]$} $master found family]} {
-    replace_cell [get_cells $name] ${family}_8
-    incr slew_upsized
-  } else {
-    puts "eco: slow net driven by $name ($master) is left to repair_design"
+    replace_cell [get_cells [$inst getName]] ${family}_8
+    incr upsized
+    continue
   }
+  set net [$pin getNet]
+  set buffer [odb::dbInst_create $block $isolation_master eco_isolation_buffer_$isolated]
+  set branch [odb::dbNet_create $block eco_isolation_net_$isolated]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $branch
+    }
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $branch
+  }
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  puts "eco: $pin_name ($master) drives its net through eco_isolation_buffer_$isolated"
+  incr isolated
 }
-puts "eco: [dict size $slow_drivers] drivers of slow nets, $slew_upsized upsized"
+puts "eco: [dict size $heavy_drivers] drivers of nets over the limits, $upsized upsized, $isolated given a buffer"
 
-# Repair slew, capacitance and fanout
+# Repair hold
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-set_max_transition 1.2 [current_design]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Legalize only the new and resized cells
@@ -256,5 +285,5 @@ require {![regexp {ERROR|WARNING} $placement_log]} "check_placement reports prob
 write_db $out/$top.odb
 
 # Report the repaired design
-extract $out/$top.odb repaired
+extract $out/$top.odb repaired 1.12
 report_electrical eco_after

@@ -7,5 +7,11 @@ source [file dirname [info script]]/kit.tcl
 # router can then no longer read, so it never runs in a session that routes.
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Write one SPEF for each capacitance scale
+# Each factor applies to the extracted values, not to the last scale written.
+foreach {name factor} $::env(EXTRACT_SCALES) {
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(EXTRACT_PREFIX)_$name.spef
+}
