@@ -2,15 +2,16 @@
 Kourou-RSD design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and had only
-the requirements and the plan. Each worked concrete cases through the design step by step
-(ordinary operation, limits, errors and mode changes, and the budgets), recomputed its
-budgets and reported only faults that a failing case could show. The plan was then fixed.
+The plan was reviewed before any design work. Concrete cases were worked through the design
+step by step (ordinary operation, limits, errors and mode changes, and the budgets), the
+budgets were recomputed, and only faults that a failing case could show were reported. The
+plan was then fixed.
 A second reading of the plan and the requirements, in which nothing was run, found the cases
 in rows 14 to 17.
 
 The runs named below are testbench runs (*Kourou-RSD specification*, Testbench runs). Layout
-items are covered by the first full sign-off run, which has not yet been made.
+items are covered by the checks of the whole sign-off run recorded in *Sign-off of the frozen
+RTL*.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,7 @@ items are covered by the first full sign-off run, which has not yet been made.
      - serious
      - Metal1 rails joined by via stacks to vertical TopMetal1 straps that carry the pins, and
        a horizontal Metal5 grid over each SRAM with a stripe in each VDD and VDDARRAY band.
-     - first full sign-off run, not yet made (grid, macros, IR drop)
+     - whole sign-off run: grid, macros and ir checks, and the current-density check
    * - 9
      - LANES = 3, depth 8, codewords 0 and 4 fail round 1 and only 0 succeeds in round 2. The
        restore after the failed retry and the scan of round 3 bring the block to about 2,254
@@ -128,7 +129,8 @@ items are covered by the first full sign-off run, which has not yet been made.
      - Hold is budgeted from each macro's tables, the macro clock-pin slew is at most
        150 ps, and the room for hold buffers in front of the syndrome store is sized from those
        figures.
-     - first full sign-off run, not yet made (hold at both corners)
+     - whole sign-off run: slack (hold in both modes at both corners) and clocks checks,
+       and the clock-tree check (SRAM lead)
    * - 14
      - Depth 4, 1,020 cycles a block. Codewords 1 and 2 of block N fail round 1, round 2
        recovers codeword 1, and round 3 scans codeword 2 until about cycle 1,246. Block N+1

@@ -657,6 +657,11 @@ The early branch also helps the read path. The frame buffers' 6.4 ns clock-to-DO
 about 1.2 ns of the period, and the 0.7 ns comes on top of that. The wrapper input registers
 lose the same 0.7 ns on their path to the macro, which is short because they sit at the pins.
 
+The clock tree stage aims each SRAM clock pin at 0.7 ns ahead of the registers' mean arrival.
+Repair and routing then move the register mean, so the routed lead must lie within 0.25 ns of
+0.7 ns at the slow corner. Hold and the read path are judged by timing sign-off, not by this
+bound.
+
 Port budgets and limits
 -----------------------
 
@@ -900,8 +905,8 @@ TopMetal1 pins to the cells, with the LEF's DC current limits met.
 Routing
 -------
 
-Signals route on Metal2 to TopMetal1. TopMetal1 is the top layer for all nets, and the block
-does not use TopMetal2.
+Signals and clocks route on Metal2 to Metal5. TopMetal1 carries only the supply straps, and
+the block does not use TopMetal2.
 
 
 Testbench runs
@@ -938,3 +943,33 @@ with the reference model.
        cycle of a transfer between the clocks, and an access in the first cycle after each
        reset ends (runs resets_core, resets_register, resets_both, resets_transfer and
        resets_read)
+
+
+Layout checks
+=============
+
+Besides sign-off, the project checks the routed block with its own scripts. Each has a case
+under ``tests/cases`` on which it must fail.
+
+.. list-table:: Layout checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - scan shift
+     - every chain traced from the final netlist returns its ``scan_in`` pattern at
+       ``scan_out`` after exactly its length, in Verilator and in Icarus
+   * - four-state reset
+     - no control output is unknown after both resets, in Icarus
+   * - floorplan
+     - the keep-out holds no cell, wire, pin or grid, pins are on their sides, macros face
+       their logic, and the chains pass from ``reg_clk`` to ``clk`` through the lockup latch
+   * - clock tree
+     - both clocks reach their registers at both corners, and each SRAM clock pin leads the
+       register mean by 0.7 ± 0.25 ns at the slow corner
+   * - utilization
+     - (standard cells + macros) over (core − keep-out) is at most 70% in the final layout
+   * - current density
+     - every supply wire and via carries at most the technology LEF's DC current limit, from
+       the current tables of the IR check
