@@ -81,4 +81,47 @@ of commit 1204f3f and the layout scripts of commit 980506c, and reached a whole 
      - 864,525
 
 The figures of each row come from the logs of that run, which are not committed. The layout
-picture of the placed design is ``kourou_rsd_place.png``.
+picture of the placed design is ``kourou_rsd_place.png``, from the first placement.
+
+Three more routed layouts followed, recorded in *Sign-off of the frozen RTL*. The figures of the
+first two are the route stage's own (global-route parasitics), those of the third are
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 10 10 10 10 10
+
+   * - Run
+     - Flow commit
+     - Stage reached
+     - WNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - array flops renamed by word 0, rtl 548 misses
+     - ce38f03
+     - route, ECO trials
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - arrays mapped by word, rtl 64 misses, 6 slew misses
+     - between ce38f03 and 4ef7181, not committed
+     - route, partial sign-off
+     - +1.001
+     - +0.078
+     - 0
+     - 0
+     - not recorded
+   * - every flop named, ECO against sign-off's extraction
+     - 479a5b3
+     - whole sign-off, SIGNOFF PASS
+     - +1.148
+     - +0.079
+     - 0
+     - 0
+     - 860,060
+
+The layout picture of the signed-off design is ``kourou_rsd_signoff.png``.
