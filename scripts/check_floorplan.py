@@ -11,6 +11,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_design import DesignError, read_design  # noqa: E402
+
 TOP_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 ASPECT = 1.4
@@ -49,28 +52,15 @@ def passed(message):
 
 
 def load(path):
-    if not os.path.isfile(path):
-        raise SystemExit(f"check_floorplan: FAIL cannot read {path}")
-    db = odb.dbDatabase.create()
-    if path.endswith(".odb"):
-        odb.read_db(db, path)
-    elif path.endswith(".def"):
+    if path.endswith(".def") and os.path.isfile(path):
         with open(path) as text:
             content = text.read()
         if not re.search(r"^\s*DESIGN\s+\S+\s*;", content, re.M) or "END DESIGN" not in content:
             raise SystemExit(f"check_floorplan: FAIL {path} is not a complete DEF (no DESIGN or END DESIGN)")
-        kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-        odb.read_lef(db, os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"))
-        odb.read_lef(db, os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
-        for macro in MACROS:
-            odb.read_lef(db, os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef"))
-        odb.read_def(db.getTech(), path)
-    else:
-        raise SystemExit(f"check_floorplan: FAIL {path} is neither an .odb nor a .def")
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise SystemExit(f"check_floorplan: FAIL {path} holds no design")
-    return db, chip.getBlock()
+    try:
+        return read_design(path)
+    except DesignError as error:
+        raise SystemExit(f"check_floorplan: FAIL {error}")
 
 
 def microns(block, value):

@@ -14,12 +14,12 @@ import time
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_design import TECH_LEF, DesignError, read_design  # noqa: E402
+
 NETS = ("VDD", "VSS")
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
-MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
 
 # A wire segment may run off its net's shapes by at most TOLERANCE_UM. The
 # analysis merges nodes that lie closer than its node pitch, so the row of a via
@@ -88,25 +88,10 @@ def cut_between(stack, bottom, top):
 
 
 def load(path):
-    if not os.path.isfile(path):
-        stop(f"cannot read the design {path}")
-    db = odb.dbDatabase.create()
-    if path.endswith(".odb"):
-        odb.read_db(db, path)
-    elif path.endswith(".def"):
-        lefs = [TECH_LEF, os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-        lefs += [os.path.join(KIT, "sg13g2_sram", "lef", macro + ".lef") for macro in MACROS]
-        for lef in lefs:
-            if not os.path.isfile(lef):
-                stop(f"cannot read {lef}")
-            odb.read_lef(db, lef)
-        odb.read_def(db.getTech(), path)
-    else:
-        stop(f"{path} is neither an .odb nor a .def")
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        stop(f"{path} holds no design")
-    return chip.getBlock()
+    try:
+        return read_design(path)[1]
+    except DesignError as error:
+        stop(str(error))
 
 
 class Shapes:

@@ -10,7 +10,9 @@ import sys
 
 import odb
 
-MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_design import DesignError, read_design  # noqa: E402
+
 
 
 def fail(message):
@@ -39,26 +41,10 @@ def half_up(value):
 
 
 def load(path):
-    if not os.path.isfile(path):
-        fail(f"cannot read {path}")
-    db = odb.dbDatabase.create()
-    if path.endswith(".odb"):
-        odb.read_db(db, path)
-    elif path.endswith(".def"):
-        kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-        lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
-        lefs += [os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef") for macro in MACROS]
-        for lef in lefs:
-            if not os.path.isfile(lef):
-                fail(f"cannot read {lef}")
-            odb.read_lef(db, lef)
-        odb.read_def(db.getTech(), path)
-    else:
-        fail(f"{path} is neither an .odb nor a .def")
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
+    try:
+        return read_design(path)[1]
+    except DesignError as error:
+        fail(str(error))
 
 
 def keepout_from_blockages(block, die):
