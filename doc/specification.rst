@@ -700,8 +700,8 @@ Scan
 ----
 
 In ``shift`` both clock pins run at 25 MHz from the tester, ``scan_mode`` is 1 and ``scan_en``
-is 1. The block has full scan in eight chains whose lengths differ by at most ten flops, about
-553 flops each for the 4,426 flops of the first synthesis. The ``reg_clk`` flops sit at the head
+is 1. The block has full scan in eight chains whose lengths differ by at most ten flops, 568 or
+569 flops each for the 4,545 flops of the signed-off netlist. The ``reg_clk`` flops sit at the head
 of one chain, with a lockup latch (sg13g2_dllrq_1) where that chain passes to ``clk``. No chain
 ends on the first stage of a synchronizer. The clock gates (sg13g2_slgcp_1) of the lanes and the
 solver take ``scan_en`` on their test enable. The chains are stitched after placement. The RTL
