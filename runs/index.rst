@@ -89,12 +89,13 @@ sign-off's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 16 10 10 10 10 10
+   :widths: 20 12 14 9 9 9 9 9 9
 
    * - Run
      - Flow commit
      - Stage reached
      - WNS (ns)
+     - TNS (ns)
      - Hold (ns)
      - Overflow
      - DRC
@@ -104,6 +105,7 @@ sign-off's.
      - route, ECO trials
      - not recorded
      - not recorded
+     - not recorded
      - 0
      - 0
      - not recorded
@@ -111,6 +113,7 @@ sign-off's.
      - between ce38f03 and 4ef7181, not committed
      - route, partial sign-off
      - +1.001
+     - 0.00
      - +0.078
      - 0
      - 0
@@ -119,6 +122,7 @@ sign-off's.
      - 479a5b3
      - whole sign-off, SIGNOFF PASS
      - +1.148
+     - 0.00
      - +0.079
      - 0
      - 0
