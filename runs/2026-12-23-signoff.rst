@@ -83,6 +83,17 @@ simulation (8 chains, 569 and 7 x 568 flops), the floorplan check, the clock-tre
 utilization check (64.1%) and the current-density check (worst 0.125 of the limit, on a Metal1
 rail of VDD).
 
+The whole of ``make signoff`` was then run once more in a fresh clone of commit 94535b4,
+which rebuilt every stage from synthesis. The synthesized and the final netlists came out
+identical to those of the recorded run, and the sign-off passed again, this time comparing its
+figures with ``runs/signoff.csv``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kourou_rsd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+That clone had no locked limits beside it, so lock was not applicable there. The rebuild and
+sign-off took 3,247 s at 8 threads.
+
 .. list-table::
    :header-rows: 1
 

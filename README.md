@@ -12,7 +12,9 @@ hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs.
 The block is signed off: `signoff run signoff/kourou_rsd.toml` gave SIGNOFF PASS, with 29
 checks passed and none failed or open, on the layout that the flow of commit 479a5b3 builds
 from the frozen RTL (recorded in `runs/2026-12-23-signoff.rst`). The project's own layout
-checks passed on the same layout.
+checks passed on the same layout. A rebuild of everything by `make signoff` in a fresh clone of
+commit 94535b4 gave the same netlists and passed again, with its figures within 2% of
+`runs/signoff.csv` (54 minutes at 8 threads).
 
 ## Targets and results
 
