@@ -80,3 +80,8 @@ min = 2
 [[goal]]
 figure = "bench_correction_latency"
 max = 10
+
+# outline at RTL freeze: 54% utilization over the core less the keep-out, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 2090000
