@@ -273,3 +273,37 @@ signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clo
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) current-density current-density-test
+
+# SRAM clock lead window from Liberty and the final layout
+.PHONY: sram-window sram-window-test
+SRAM_WINDOW_SPEF := build/signoff/full/parasitics/slow_1p08V_125C.spef build/signoff/full/parasitics/fast_1p32V_m40C.spef
+sram-window: $(FINAL_DIR)/$(TOP).odb
+	python3 scripts/sram_window.py $(FINAL_DIR)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out build/sram_window --openroad $(OPENROAD)
+
+# Show that the derivation rejects a view without the DIN hold check
+sram-window-test: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p build
+	@echo "sram-window-test: a view without DIN hold must fail the derivation"
+	@python3 tests/cases/sram_window_bad/drop_hold.py build/sram_window_bad_lib
+	@if python3 scripts/sram_window.py $(FINAL_DIR)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out build/sram_window_bad --openroad $(OPENROAD) \
+	  --liberty build/sram_window_bad_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib > build/sram_window_bad.log 2>&1; then \
+	  echo "sram-window-test: FAIL the view without hold passed"; exit 1; fi
+	@grep -F -f tests/cases/sram_window_bad/expected.txt build/sram_window_bad.log || \
+	  { echo "sram-window-test: FAIL the derivation did not name the missing table"; exit 1; }
+	@echo "sram-window-test: PASS"
+
+# Register fanout before and after placement
+.PHONY: fanout-registers fanout-registers-test
+fanout-registers: $(PLACE_DIR)/$(TOP).odb
+	python3 scripts/fanout_registers.py $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).odb --out build/fanout_registers --openroad $(OPENROAD)
+
+# Show that the table rejects a register whose loads are not placed
+fanout-registers-test: $(PLACE_DIR)/$(TOP).odb
+	@mkdir -p build
+	@echo "fanout-registers-test: loads missing from the placed design must fail the table"
+	@if python3 scripts/fanout_registers.py tests/cases/fanout_registers_bad/kourou_rsd.v $(PLACE_DIR)/$(TOP).odb \
+	  --out build/fanout_registers_bad --openroad $(OPENROAD) > build/fanout_registers_bad.log 2>&1; then \
+	  echo "fanout-registers-test: FAIL the bad netlist passed"; exit 1; fi
+	@grep -F -f tests/cases/fanout_registers_bad/expected.txt build/fanout_registers_bad.log || \
+	  { echo "fanout-registers-test: FAIL the table did not name the missing load"; exit 1; }
+	@echo "fanout-registers-test: PASS"

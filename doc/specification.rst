@@ -10,8 +10,10 @@ sends the corrected codeblock on at one byte per cycle with a failure flag for e
 The receiver has two of these blocks, one for each downlink channel.
 
 The block is hardened as one flat IHP SG13G2 macro, ``kourou_rsd``, at 115 MHz with five kit
-SRAMs. The lane count is set by the parameter ``LANES`` (3 or 4). The block is built with
-``LANES = 4``, and figures in this document are for that value unless a table gives both.
+SRAMs. The requirements allow 3 or 4 Chien/Forney lanes, set by the parameter ``LANES``. The
+block is built with ``LANES = 4``, because 3 lanes miss the cycle budget at depth 8 in the
+worst case (see Cycle budget). The RTL stops at elaboration for any other value. Figures in
+this document are for ``LANES = 4`` unless a table gives both.
 
 The ports and registers are specified in *Kourou-RSD interface*. The Python reference model fixes
 the decoding and retry rules bit for bit, and the rules it implements are all stated here.
@@ -521,12 +523,17 @@ The decode control in fact starts a codeword's scan as soon as that codeword and
 neighbours are decided, and the sweep skips untouched rows. Both only shorten the schedule, so
 the figures are upper bounds for this case.
 
-At ``LANES = 4`` the sweep condition binds, and the worst case leaves 152 to 280 cycles for
-holds (228 to 356 in the normal case). At ``LANES = 3`` the worst case misses the sweep
-condition by up to 100 cycles when the scans write erased bits. The normal case leaves 125
-cycles for holds without erased-bit writes and none with 64 of them. ``LANES = 4`` is therefore
-built. The workload run measures cycles and retries per codeblock, and the review run covers the
-worst case.
+The sweep condition binds at both lane counts, and it decides the lane count. At
+``LANES = 3`` the worst-case sweep ends at 2,084 to 2,212 cycles against the 2,112 allowed,
+a miss of up to 100 cycles when the scans write erased bits, before any port hold is counted.
+Its normal case ends at 1,987 to 2,115, which leaves 125 cycles for holds without erased-bit
+writes and misses by 3 with 64 of them. At ``LANES = 4`` the worst-case sweep ends at 1,832 to
+1,960 and leaves 152 to 280 cycles for holds (228 to 356 in the normal case). ``LANES = 4``
+is therefore the chosen value within the requirements' 3 or 4 lanes, not a miss of them.
+Three lanes were not synthesized. They would save about a quarter of the lanes' 10,363 cells
+(*Trial synthesis of the full-size RTL*), which does not weigh against a missed pace. The
+workload run measures cycles and retries per codeblock, and the review run covers the worst
+case.
 
 Output pace
 -----------
@@ -645,22 +652,81 @@ one to the other.
 SRAM clock branch
 -----------------
 
-The SRAM inputs need much hold. At the slow corner DIN and BM need about 0.9 ns on the frame
-buffers and the error map and 1.05 to 1.22 ns on the syndrome store, and the address pins
-0.85 ns, rising to 1.38 ns at a clock slew of 0.6 ns. At the fast corner the figures are
-0.36 to 0.64 ns. The macro clock pins are therefore driven from a branch of the clock tree
-about 0.7 ns (slow corner) earlier than the register leaves, with a slew of at most 150 ps at
-the clock pins. Hold buffers take what remains, about 0.3 to 0.5 ns on each of the syndrome
-store's 137 inputs, and the placement keeps room for them in front of each pin edge.
+The SRAM inputs need much hold and little setup (the kit views give setup times below zero), so
+the macro clock pins are driven from a branch of the clock tree that arrives before the
+register leaves. The lead L is the registers' mean arrival of ``clk`` minus the arrival at an
+SRAM clock pin. A larger L helps hold at the macro inputs and the read setup from A_DOUT, and it
+costs setup at the macro inputs and hold at the capture registers.
 
-The early branch also helps the read path. The frame buffers' 6.4 ns clock-to-DOUT leaves
-about 1.2 ns of the period, and the 0.7 ns comes on top of that. The wrapper input registers
-lose the same 0.7 ns on their path to the macro, which is short because they sit at the pins.
+Each bound below is the worst pin of the five macros. The Liberty figure is the kit's table at
+the clock and data slews of the final layout (clock pins 45 to 58 ps at the slow corner and 20
+to 24 ps at the fast corner, data pins 40 to 370 ps). The data figure is the measured path with
+extracted wires and the 5% derate, from the clock pin of the launching register or macro. It
+counts the wire and any buffer that repair left on the path. The clock figure is the derated
+clock skew of the two pins less the reconvergence credit, taken apart from L. Both clock
+uncertainties of the Clocks table are added.
 
-The clock tree stage aims each SRAM clock pin at 0.7 ns ahead of the registers' mean arrival.
-Repair and routing then move the register mean, so the routed lead must lie within 0.25 ns of
-0.7 ns at the slow corner. Hold and the read path are judged by timing sign-off, not by this
-bound.
+.. list-table:: Lead bounds
+   :header-rows: 1
+   :widths: 30 10 30 15 15
+
+   * - Check
+     - Corner
+     - Worst pin, Liberty / data / clock (ns)
+     - Bound
+     - At the slow lead
+   * - hold at the macro inputs
+     - slow
+     - syndrome store A_DIN[1], 0.941 / 0.333 / −0.177
+     - L ≥ 0.48 ns
+     - L ≥ 0.48 ns
+   * - hold at the macro inputs
+     - fast
+     - frame buffer 2 A_ADDR[2], 0.269 / 0.166 / 0.095
+     - L ≥ 0.25 ns
+     - L ≥ 0.63 ns
+   * - hold at the capture registers
+     - fast
+     - syndrome store A_DOUT[51], −0.094 / 1.767 / 0.217
+     - L ≤ 1.59 ns
+     - L ≤ 3.58 ns
+   * - hold at the capture registers
+     - slow
+     - error map A_DOUT[8], −0.229 / 4.678 / 0.426
+     - L ≤ 4.43 ns
+     - L ≤ 4.43 ns
+   * - setup at the macro inputs
+     - slow
+     - frame buffer 0 A_MEN, 0.508 / 0.986 / 0.524
+     - L ≤ 6.42 ns
+     - L ≤ 6.42 ns
+   * - setup at the capture registers
+     - slow
+     - frame buffer 2 A_DOUT[0], 0.355 / 7.212 / −0.112
+     - L ≥ −0.98 ns
+     - L ≥ −0.98 ns
+
+The hold bound at the macro inputs takes no hold buffer. Both binding pins are driven straight
+from their wrapper register (sg13g2_sdfrbpq_1) with no cell between, so the bound holds with
+the register's clock-to-Q and its wire alone. Hold buffers on other pins only add margin. The
+read path passes at most two repair buffers between A_DOUT and its capture register, and these
+are counted in the data figure.
+
+The clock tree check judges L at the slow corner only, so each fast bound is carried to the
+slow lead by the macro's own ratio of fast to slow lead in the final layout (0.40 to 0.45). The
+window of the slow lead is therefore 0.63 to 3.58 ns. Its low end is set by hold at the frame
+buffer inputs at the fast corner and its high end by hold at the syndrome store's capture
+registers at the fast corner. At the fast corner alone the window is 0.25 to 1.59 ns.
+
+The clock tree stage should aim each SRAM clock pin at a lead of 1.0 ns at the slow corner.
+That is 0.37 ns over the low end, which covers the spread that repair and routing give the
+routed lead (0.2 ns in the final layout) and the rise of the macro hold times as the clock pin
+slew grows toward its 150 ps limit (0.11 ns more hold on the frame buffer address at the fast
+corner if that pin saw 150 ps there). The far larger room above the target is left unused,
+because a longer lead needs an earlier tap of the tree and gains nothing that timing needs.
+
+The clock tree check holds the routed lead of every SRAM clock pin to 0.63 to 3.58 ns at the
+slow corner. Timing sign-off still judges every path to and from the macros.
 
 Port budgets and limits
 -----------------------
@@ -721,13 +787,18 @@ on the east and west and 4 rows (15.12 um) on the north and south. The die is gr
 utilization is 54%, and the core is then rounded to whole sites and rows. The outline is set
 from the first synthesis and is not changed afterwards.
 
-The early estimate of the standard cells, made before design, was 0.49 mm² (about 32,000 cells
-and 3,600 flops). The first synthesis of the full design gives 0.677 mm² (46,318 cells, 4,512
-flops). Most of the difference is the solver, whose 65 processing elements each hold two general
-multipliers. Erasures need that many, because the locator can then reach degree 32. The table
-derives the outline from both areas, and the block is built to the second. The synthesis area is
-taken before placement adds buffers. The outline is held at 1.4:1 to whole sites and rows, so
-the utilization of the built outline lands at 54.1% rather than exactly on the target.
+The planned size of the standard cells is that of the first full-size synthesis at
+``LANES = 4`` (*Trial synthesis of the full-size RTL*), 46,318 cells with 4,512 flops in
+0.677 mm². It replaces the early estimate, made before design, of about 32,000 cells and 3,600
+flops in 0.49 mm². Most of the difference is the solver, whose 65-element RiBM array takes
+about 22,300 cells with its 129 general multipliers. Erasures need that many elements, because
+the locator can then reach degree 32. No logic was added or removed when the plan was
+corrected. The synthesis of the signed-off netlist gives 46,523 cells, because every
+flop now keeps its RTL name (*Sign-off of the frozen RTL*, Register names and the rtl check).
+The table derives the outline from both areas, and the block is built to the planned size. The
+synthesis area is taken before placement adds buffers. The outline is held at 1.4:1 to whole
+sites and rows, so the utilization of the built outline lands at 54.1% rather than exactly on
+the target.
 
 .. list-table:: Derivation of the outline
    :header-rows: 1
@@ -967,7 +1038,7 @@ under ``tests/cases`` on which it must fail.
        their logic, and the chains pass from ``reg_clk`` to ``clk`` through the lockup latch
    * - clock tree
      - both clocks reach their registers at both corners, and each SRAM clock pin leads the
-       register mean by 0.7 ± 0.25 ns at the slow corner
+       register mean by 0.63 to 3.58 ns at the slow corner (SRAM clock branch)
    * - utilization
      - (standard cells + macros) over (core − keep-out) is at most 70% in the final layout
    * - current density

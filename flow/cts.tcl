@@ -130,7 +130,7 @@ puts [format "cts: mean clk arrival at the registers %.3f ns at the slow corner"
 # from the ungated tree buffer whose arrival lets the pin lead the registers by
 # about 0.7 ns at the slow corner. The inputs then need less hold delay and the
 # read path gains the same time.
-set lead 0.7e-9
+set lead 1.0e-9
 set driver_delay 0.15e-9
 set wire_delay_per_um 0.25e-12
 set tree_buffers {}

@@ -104,8 +104,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "reg_clk"], help="clocks that must reach registers")
     parser.add_argument("--sram-clock", default="clk", help="clock of the SRAM clock pins")
     parser.add_argument("--srams", type=int, default=5, help="number of SRAM clock pins (default 5)")
-    parser.add_argument("--lead", type=float, default=0.7, help="SRAM lead on the register mean at the slow corner, ns")
-    parser.add_argument("--lead-tolerance", type=float, default=0.25, help="allowed distance from --lead, ns")
+    parser.add_argument("--lead-min", type=float, default=0.63, help="least SRAM lead on the register mean at the slow corner, ns")
+    parser.add_argument("--lead-max", type=float, default=3.58, help="largest SRAM lead on the register mean at the slow corner, ns")
     parser.add_argument("--max-skew", type=float, help="largest register skew of any clock and corner, ns")
     parser.add_argument("--max-latency", type=float, help="largest insertion delay at any clock pin, ns")
     parser.add_argument("--max-slew", type=float, help="largest slew at any clock pin at slow or fast, ps")
@@ -234,8 +234,8 @@ def main():
     print(f"clock_tree: tables written to {arguments.out}/clock_tree.txt and clock_tree.csv")
 
     # Judge the limits
-    low = arguments.lead - arguments.lead_tolerance
-    high = arguments.lead + arguments.lead_tolerance
+    low = arguments.lead_min
+    high = arguments.lead_max
     key = (arguments.sram_clock, "sram", "slow")
     if (arguments.sram_clock, "slow") in means:
         for pin, arrival in sorted(arrivals.get(key, {}).items()):

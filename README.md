@@ -5,7 +5,9 @@ receiver. It takes derandomized RS(255,223) codeblocks of interleave depth 1 to 
 frame synchronizer at one byte a cycle, decodes every codeword in place, retries failed
 codewords with erasures inferred from the corrections of their neighbours in transmission
 order, and sends the corrected codeblock on with a failure flag for each codeword. It is
-hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs.
+hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs and four Chien/Forney
+lanes (`LANES = 4`). The requirements allow three or four lanes, and three miss the cycle
+budget at depth 8 in the worst case.
 
 ![Routed layout](runs/kourou_rsd_signoff.png)
 
@@ -23,12 +25,12 @@ commit 94535b4 gave the same netlists and passed again, with its figures within 
 | cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | whole sign-off, bench `test=workload` |
 | codeword retries per codeblock | at least 2 | 2 | whole sign-off, bench `test=workload` |
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | whole sign-off, bench `test=latency` |
-| cells | at most 64,000 (32,000 planned) | 46,523 at synthesis | whole sign-off, size |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | whole sign-off, size |
 | setup slack, every mode and corner | at least 0 ns | +1.148 ns (`func`, slow) | whole sign-off, slack |
 | hold slack, every mode and corner | at least 0 ns | +0.079 ns (`func`, fast) | whole sign-off, slack |
 | slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | whole sign-off, electrical |
 | clock-pin slew, typical corner | at most 150 ps | 124 ps | whole sign-off, clocks |
-| SRAM clock lead, slow corner | 0.7 ± 0.25 ns | 0.68 to 0.87 ns | `make clock-tree` |
+| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 0.68 to 0.87 ns | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | whole sign-off, drc, lvs, antenna |
 | static IR drop | within 3% | 0.045% (0.54 mV) | whole sign-off, ir |
 | supply current density | within the LEF's DC limits | at most 0.125 of the limit (Metal1) | `make current-density` |
