@@ -35,6 +35,69 @@ foreach inst [$block getInsts] {
   lappend srams $inst
 }
 
+# Copy each clock gate into the regions of its sinks
+# The lane and solver gates each reach registers across most of the core. One
+# gate there needs a deep subtree of its own, which the tree builder balances
+# only coarsely against the ungated registers. Each region of at most 300 um
+# gets its own copy of the gate, on the same enable, placed at its sinks'
+# centroid, so that every gated subtree is as shallow as the ungated leaves.
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+proc pin_span {iterms} {
+  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_by_region {iterms limit} {
+  lassign [pin_span $iterms] width height
+  if {max($width, $height) <= $limit || [llength $iterms] < 16} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_region [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_region [lrange $sorted $half end] $limit]
+}
+set region_size 300
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set regions [split_by_region [clock_loads $gated_net] [expr {$region_size * $dbu}]]
+  set copy 0
+  foreach region $regions {
+    set cell $gate
+    if {$copy > 0} {
+      set cell [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copy]
+      foreach pin {GATE SCE CLK} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block [$gated_net getName]_copy_$copy]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach iterm $region {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $region {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $cell setLocation [expr {$x / [llength $region]}] [expr {$y / [llength $region]}]
+    $cell setPlacementStatus PLACED
+    incr copy
+    incr gate_count
+  }
+  puts "cts: [$gate getName] drives [llength [concat {*}$regions]] registers in $copy regions"
+}
+puts "cts: $gate_count clock gates after copying by region"
+detailed_placement
+
 # Build the tree
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
 # at most eight sinks.
@@ -53,7 +116,7 @@ set max_clock_fanout 8
 set split_master [$db findMaster sg13g2_buf_8]
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set loads [clock_loads $net]
   if {[llength $loads] <= $max_clock_fanout} continue
   set groups [expr {int(ceil([llength $loads] / double($max_clock_fanout)))}]
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
@@ -89,15 +152,128 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 
+# Even out the leaf arrivals of clk
+# The tree builder balances the gated subtrees against the ungated leaves only
+# coarsely. Every leaf buffer whose registers all arrive early enough gets one
+# small buffer in front of it per round, while its latest register stays at or
+# below the 98th percentile of the latest arrivals of all leaves. Registers
+# that the builder left on a branch net beside tree buffers get a leaf buffer
+# of their own at their centroid instead, so no subtree moves as a whole.
+proc clk_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk]} { return "" }
+  return [dict get $times clk slow]
+}
+proc register_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set arrivals {}
+    set registers {}
+    set register_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        set arrival [clk_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+          lappend registers $iterm
+        }
+      } else {
+        set register_only 0
+      }
+    }
+    if {$driver eq "" || ![llength $arrivals]} continue
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $driver $register_only [tcl::mathfunc::max {*}$arrivals] $registers]
+  }
+  return $leaves
+}
+proc report_leaf_spread {label} {
+  set arrivals {}
+  foreach leaf [register_leaves] { lappend arrivals [lindex $leaf 2] }
+  set arrivals [lsort -real $arrivals]
+  puts [format "cts: %s, latest leaf arrivals of clk %.3f to %.3f ns at the slow corner" $label \
+    [sta::time_sta_ui [lindex $arrivals 0]] [sta::time_sta_ui [lindex $arrivals end]]]
+}
+report_leaf_spread "before trimming"
+set latest [lsort -real [lmap leaf [register_leaves] { lindex $leaf 2 }]]
+set trim_target [lindex $latest [expr {int(0.98 * [llength $latest])}]]
+set trim_master [$db findMaster sg13g2_buf_2]
+set leaf_master [$db findMaster sg13g2_buf_8]
+set trim_delay 0.12e-9
+set trim_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set moved {}
+  set round_start $trim_count
+  foreach leaf [register_leaves] {
+    lassign $leaf driver register_only arrival registers
+    if {$arrival + $trim_delay > $trim_target + 0.01e-9} continue
+    set stage_net [odb::dbNet_create $block clock_trim_net_$trim_count]
+    $stage_net setSigType CLOCK
+    if {$register_only} {
+      set input [$driver findITerm A]
+      set stage [odb::dbInst_create $block $trim_master clock_trim_$trim_count]
+      lassign [$driver getLocation] x y
+      [$stage findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $stage_net
+      lappend moved $stage $driver
+    } else {
+      set stage [odb::dbInst_create $block $leaf_master clock_leaf_$trim_count]
+      set x 0
+      set y 0
+      foreach iterm $registers {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set x [expr {$x / [llength $registers]}]
+      set y [expr {$y / [llength $registers]}]
+      [$stage findITerm A] connect [[lindex $registers 0] getNet]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $stage_net
+      }
+    }
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm X] connect $stage_net
+    incr trim_count
+  }
+  if {$trim_count == $round_start} break
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Take the largest stage delay as the next round's step
+  foreach {stage driver} $moved {
+    set delay [expr {[clk_arrival [$driver getName]/A] - [clk_arrival [$stage getName]/A]}]
+    set trim_delay [expr {max($trim_delay, $delay)}]
+  }
+  report_leaf_spread "trim round $round, $trim_count buffers so far"
+}
+puts "cts: $trim_count trim buffers"
+
 # Measure the registers' mean arrival of clk
 lassign [::clock_arrival::measure clk] name sinks means
 set register_arrival [dict get $means slow]
 
 # Delay reg_clk to the arrival of clk
-# In shift both clock pins come from one tester clock, so the paths between
-# the domains are timed for hold there. A chain of buffers at the root of the
-# small reg_clk tree brings its registers level with the clk registers, using
-# the tree's own cell so that both trees follow each other across corners.
+# In shift both clock pins come from one tester clock, and the kit's scan flop
+# times D against its clock whatever SE holds. Sign-off therefore times the
+# functional crossings for hold in shift, both ways: the CONFIG and counter
+# request toggles and the held configuration word from reg_clk flops into the
+# clk synchronizers and config_cap, and the acknowledge toggles from clk flops
+# into the reg_clk synchronizers. Both hold only while the two trees arrive
+# within about 0.1 ns of each other. The lockup latch covers the scan chain
+# alone. A chain of buffers at the root of the small reg_clk tree brings its
+# registers level with the clk registers, using the tree's own cell so that
+# both trees follow each other across corners.
 set register_port_net [$block findNet reg_clk]
 set chain_master [$db findMaster sg13g2_buf_8]
 set chain_length 0
@@ -128,9 +304,12 @@ puts [format "cts: mean clk arrival at the registers %.3f ns at the slow corner"
 # Hang each SRAM on an early branch
 # Each SRAM clock pin gets its own buffer beside the pin, for a sharp edge, fed
 # from the ungated tree buffer whose arrival lets the pin lead the registers by
-# about 0.7 ns at the slow corner. The inputs then need less hold delay and the
-# read path gains the same time.
+# 1.0 ns at the slow corner (the window is derived in the specification). A tap
+# buffer beside the tree buffer drives the long wire to the SRAM, so that the
+# tree buffer sees one input pin more and its registers stay in time. No two
+# SRAMs share a tree buffer.
 set lead 1.0e-9
+set tap_delay 0.12e-9
 set driver_delay 0.15e-9
 set wire_delay_per_um 0.25e-12
 set tree_buffers {}
@@ -141,7 +320,7 @@ while {[llength $frontier]} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
       set output [[$inst findITerm X] getNet]
       if {$output eq "NULL"} continue
       lappend tree_buffers $inst
@@ -156,6 +335,7 @@ proc arrival_at {pin_name} {
   return [dict get $times clk slow]
 }
 set sram_driver_master [$db findMaster sg13g2_buf_8]
+set sources {}
 foreach sram $srams {
   sta::worst_slack_cmd max
   set pin [$sram findITerm A_CLK]
@@ -163,12 +343,13 @@ foreach sram $srams {
   set best ""
   set best_cost 1.0
   foreach inst $tree_buffers {
+    if {$inst in $sources} continue
     set net [[$inst findITerm X] getNet]
-    set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+    set loads [llength [clock_loads $net]]
     if {$loads >= 8} continue
     lassign [[$inst findITerm X] getAvgXY] found x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set arrival [expr {[arrival_at [$inst getName]/X] + $driver_delay + $distance * $wire_delay_per_um}]
+    set arrival [expr {[arrival_at [$inst getName]/X] + $tap_delay + $driver_delay + $distance * $wire_delay_per_um}]
     set cost [expr {abs($arrival - ($register_arrival - $lead))}]
     if {$cost < $best_cost} {
       set best $inst
@@ -176,17 +357,26 @@ foreach sram $srams {
     }
   }
   require {$best ne ""} "no tree buffer can drive [$sram getName]"
+  lappend sources $best
   set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]
+  set tap [odb::dbInst_create $block $sram_driver_master ${name}_clock_tap]
+  set feed [odb::dbNet_create $block ${name}_clock_feed]
+  $feed setSigType CLOCK
+  lassign [$best getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect [[$best findITerm X] getNet]
+  [$tap findITerm X] connect $feed
   set driver [odb::dbInst_create $block $sram_driver_master ${name}_clock_driver]
   set net [odb::dbNet_create $block ${name}_clock]
   $driver setLocation [expr {round($pin_x - [$sram_driver_master getWidth] / 2)}] \
     [expr {[$sram getOrient] eq "MX" ? round($pin_y + 6 * $dbu) : round($pin_y - 10 * $dbu)}]
   $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$best findITerm X] getNet]
+  [$driver findITerm A] connect $feed
   [$driver findITerm X] connect $net
   $pin connect $net
   $net setSigType CLOCK
-  puts "cts: [$sram getName] clocked from [$best getName] through [$driver getName]"
+  puts "cts: [$sram getName] clocked from [$best getName] through [$tap getName] and [$driver getName]"
 }
 detailed_placement
 global_connect

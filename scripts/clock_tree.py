@@ -48,7 +48,7 @@ def read_table(path, columns):
 def measure(arguments):
     # Clear the previous results, so that none is read twice
     os.makedirs(arguments.out, exist_ok=True)
-    for name in ("pins.csv", "clocks.csv", "measured", "clock_tree.csv", "clock_tree.txt"):
+    for name in ("pins.csv", "clocks.csv", "measured", "clock_tree.csv", "clock_tree.txt", "branches.csv"):
         path = os.path.join(arguments.out, name)
         if os.path.exists(path):
             os.remove(path)
@@ -123,7 +123,7 @@ def main():
     measure(arguments)
     clocks = read_table(os.path.join(arguments.out, "clocks.csv"), ["clock", "period_ns", "propagated", "sources"])
     pins = read_table(os.path.join(arguments.out, "pins.csv"),
-                      ["clock", "branch", "pin", "corner", "arrival_ns", "slew_ps", "net"])
+                      ["clock", "branch", "pin", "corner", "arrival_ns", "slew_ps", "net", "gate"])
     with open(os.path.join(arguments.out, "measured")) as marker:
         parasitics = marker.read().split()[-1]
 
@@ -139,6 +139,7 @@ def main():
     arrivals = {}
     slews = {}
     srams = {}
+    gates = {}
     for index, row in enumerate(pins, start=2):
         where = f"line {index} of pins.csv"
         if row["branch"] not in ("registers", "sram"):
@@ -151,6 +152,10 @@ def main():
             stop(f"unknown corner '{row['corner']}' in {where}")
         key = (row["clock"], row["branch"], row["corner"])
         arrivals.setdefault(key, {})[row["pin"]] = number(row["arrival_ns"], where)
+        if row["branch"] == "registers":
+            if not row["gate"] or row["gate"].startswith("unknown"):
+                stop(f"no branch found for {row['pin']} in {where}")
+            gates.setdefault((row["clock"], row["gate"], row["corner"]), []).append(number(row["arrival_ns"], where))
         slews.setdefault(key, {})[row["pin"]] = number(row["slew_ps"], where)
 
     # Check the register branches
@@ -214,6 +219,25 @@ def main():
             lead = means[(arguments.sram_clock, corner)] - arrival if (arguments.sram_clock, corner) in means else None
             lead_text = "" if lead is None else f"{lead:.3f}"
             lines.append(f"{pin:<56} {corner:<6} {arrival:>10.3f} {lead_text:>8} {slews[key][pin]:>8.1f}")
+    # Tabulate the register branches: each clock gate's sinks and the ungated registers
+    branch_rows = []
+    for (clock, gate, corner), values in gates.items():
+        low, high, mean = summarize(values)
+        branch_rows.append({"clock": clock, "gate": gate, "corner": corner, "pins": len(values),
+                            "min_ns": low, "max_ns": high, "mean_ns": mean})
+    branch_rows.sort(key=lambda row: (row["clock"], CORNERS.index(row["corner"]), row["mean_ns"]))
+    lines += ["", f"{'clock':<8} {'branch':<44} {'corner':<6} {'pins':>5} {'min ns':>7} {'max ns':>7} {'mean ns':>8}"]
+    for row in branch_rows:
+        if row["corner"] != "slow":
+            continue
+        lines.append(f"{row['clock']:<8} {row['gate']:<44} {row['corner']:<6} {row['pins']:>5} {row['min_ns']:>7.3f} "
+                     f"{row['max_ns']:>7.3f} {row['mean_ns']:>8.3f}")
+    with open(os.path.join(arguments.out, "branches.csv"), "w", newline="") as table:
+        writer = csv.DictWriter(table, fieldnames=["clock", "gate", "corner", "pins", "min_ns", "max_ns", "mean_ns"])
+        writer.writeheader()
+        for row in branch_rows:
+            writer.writerow({name: (f"{value:.4f}" if isinstance(value, float) else value) for name, value in row.items()})
+
     worst = max(summary, key=lambda row: row["worst_slew_ps"]) if summary else None
     if worst:
         lines += ["", f"Worst clock-pin slew {worst['worst_slew_ps']:.1f} ps at {worst['worst_slew_pin']} "

@@ -106,20 +106,42 @@ proc pin_slews {pin} {
   return $slews
 }
 
+# Find the clock gate above a clock pin
+# Copies of one gate, made by region in the clock tree stage, count as one branch.
+proc branch_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return ungated }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} { return [regsub {_copy_\d+$} [$driver getName] ""] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "unknown $master" }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
 # Measure the register clock pins
 # Each arrival is midway between the early and late arrival of the pin's
 # active edge, as the port budgets count it. The sign-off's clock arrival
 # procedures, which the SDC sources, do the work and leave clock gates out.
 set pins_file [open $out/pins.csv w]
-puts $pins_file "clock,branch,pin,corner,arrival_ns,slew_ps,net"
+puts $pins_file "clock,branch,pin,corner,arrival_ns,slew_ps,net,gate"
 set registers [::clock_arrival::latencies [::clock_arrival::macros]]
 dict for {clock pins} $registers {
   puts "clock_tree: $clock reaches [dict size $pins] register clock pins"
   dict for {pin corners} $pins {
     set name [get_full_name $pin]
     set slews [pin_slews $pin]
+    set gate [branch_of $pin]
     dict for {corner time} $corners {
-      puts $pins_file [format "%s,registers,%s,%s,%.6f,%.2f," $clock $name $corner [expr {1e9 * $time}] [dict get $slews $corner]]
+      puts $pins_file [format "%s,registers,%s,%s,%.6f,%.2f,,%s" $clock $name $corner [expr {1e9 * $time}] \
+        [dict get $slews $corner] $gate]
     }
   }
 }
@@ -137,13 +159,13 @@ foreach inst [$block getInsts] {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict size $arrivals]} {
     puts "clock_tree: no clock reaches $name ([expr {$net_name eq "" ? "no net" : "net $net_name"}])"
-    puts $pins_file [format ",sram,%s,,,,%s" $name $net_name]
+    puts $pins_file [format ",sram,%s,,,,%s,sram" $name $net_name]
     continue
   }
   set slews [pin_slews $pin]
   dict for {clock corners} $arrivals {
     dict for {corner time} $corners {
-      puts $pins_file [format "%s,sram,%s,%s,%.6f,%.2f,%s" $clock $name $corner [expr {1e9 * $time}] \
+      puts $pins_file [format "%s,sram,%s,%s,%.6f,%.2f,%s,sram" $clock $name $corner [expr {1e9 * $time}] \
         [dict get $slews $corner] $net_name]
     }
   }
