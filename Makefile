@@ -307,3 +307,8 @@ fanout-registers-test: $(PLACE_DIR)/$(TOP).odb
 	@grep -F -f tests/cases/fanout_registers_bad/expected.txt build/fanout_registers_bad.log || \
 	  { echo "fanout-registers-test: FAIL the table did not name the missing load"; exit 1; }
 	@echo "fanout-registers-test: PASS"
+
+# Mutant equivalence proofs (SymbiYosys), outside CI
+.PHONY: proofs
+proofs:
+	tests/formal/run_proofs.sh

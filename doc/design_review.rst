@@ -37,7 +37,9 @@ RTL*.
      - serious
      - A syndrome half stays busy until its block's last round. A closed block starts
        only when a half is free, which keeps at most two blocks in DECODE.
-     - stress (long retries under continuous input, ``s_axis_tready`` drops, no block
+     - review (two depth-8 blocks retry into round 4 under continuous input while the block
+       after next closes at depth 1 and waits for their half, reached twice in every run), and
+       stress (long retries under continuous input, ``s_axis_tready`` drops, no block
        miscorrected)
    * - 3
      - Two CONFIG writes toggle the request twice, then a core reset alone. The core sees no

@@ -1002,9 +1002,13 @@ with the reference model.
    * - lengths
      - short and long blocks
    * - review
-     - the failing cases of the design review
+     - the failing cases of the design review, then two depth-8 blocks that retry into round 4
+       under continuous input while the block after next closes at depth 1 and waits for their
+       syndrome half, with BLOCKS polled to show each older block still in DECODE after that
+       close
    * - registers
-     - register values, field checks, unused addresses, status and back-to-back transfers
+     - register values, field checks, unused addresses, status and back-to-back transfers, and
+       STATUS polled after CONFIG writes at set phases of ``reg_clk`` against ``clk``
    * - stress
      - long retries under continuous input at depth 8, where decode takes more than a block
        time and ``s_axis_tready`` must drop, and a newer block arriving at depth 4 while the
@@ -1014,6 +1018,35 @@ with the reference model.
        cycle of a transfer between the clocks, and an access in the first cycle after each
        reset ends (runs resets_core, resets_register, resets_both, resets_transfer and
        resets_read)
+
+Two checks need timing that the seed does not move. In the registers run, each of the 16
+CONFIG writes that STATUS is polled after waits for a ``reg_clk`` rising edge that falls in one
+window of an eighth of the ``clk`` period after a ``clk`` rising edge. The writes take the
+eight windows in turn, each once with the request held into the polls and once dropped, so
+the polls meet a short toggle back from the core at every phase. In the review run the
+syndrome half case streams its blocks with the source always valid and the sink always ready,
+after the output of the review cases has drained, and the run fails when fewer blocks than
+designed are still in DECODE as the block after next closes.
+
+You run the bench with ``scripts/run_bench.sh``, which builds it once and then runs every run,
+or only those you name. ``SEEDS="1 2 3"`` repeats each run with those seeds, and
+``--patch FILE`` runs the bench on a copy of the RTL with a patch applied. Each patch below
+must make its run fail.
+
+.. list-table:: Bad RTL for the bench
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Patch
+     - Fault
+     - Run that fails
+   * - ``tests/cases/halves_bad/retry_controller.patch``
+     - a closed block computes its syndromes as soon as the syndrome unit is idle, into a half
+       that is still busy
+     - review
+   * - ``tests/cases/config_request_bad/register_port.patch``
+     - the CONFIG request returns to 1 one ``reg_clk`` cycle after each toggle to 0
+     - registers
 
 
 Layout checks

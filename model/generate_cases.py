@@ -88,6 +88,10 @@ def review(rng):
     return scenarios
 
 
+def halves(rng):
+    return cases.review_r2(rng)
+
+
 def smoke(rng):
     config = Config(depth=2, span=1, cap=32, round_limit=4)
     return [cases.random_block(rng, "smoke clean", config, [0, 0]),
@@ -132,6 +136,7 @@ SCENARIOS = (
     ("lengths.hex", lengths, 5),
     ("review.hex", review, 6),
     ("stress.hex", stress, 7),
+    ("halves.hex", halves, 8),
 )
 
 

@@ -9,6 +9,18 @@ PERIOD_NS=8.695
 OUT=${BENCH_OUT:-build/tb}
 mkdir -p "$OUT/logs"
 
+# --patch FILE runs the bench on a patched copy of the RTL (a bad case under tests/cases)
+patches=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --patch)
+      [ $# -ge 2 ] && [ -f "$2" ] || { echo "usage: $0 [--patch FILE]... [RUN]..."; echo "0 passed, 1 failed"; exit 2; }
+      patches+=("$2")
+      shift 2 ;;
+    *) break ;;
+  esac
+done
+
 RUNS=(
   "+test=workload"
   "+test=latency"
@@ -31,6 +43,24 @@ else
   rtl=(rtl/rsd_pkg.sv)
   for f in $(ls rtl/*.sv | sort); do
     [ "$f" = rtl/rsd_pkg.sv ] || rtl+=("$f")
+  done
+fi
+
+# copy the RTL and apply the patches
+if [ ${#patches[@]} -gt 0 ]; then
+  rm -rf "$OUT/rtl"
+  mkdir -p "$OUT/rtl"
+  cp "${rtl[@]}" "$OUT/rtl/"
+  for patch_file in "${patches[@]}"; do
+    echo "patching the RTL copy in $OUT/rtl with $patch_file"
+    if ! patch -s -p1 -d "$OUT" < "$patch_file"; then
+      echo "patch $patch_file does not apply"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+  for index in "${!rtl[@]}"; do
+    rtl[index]="$OUT/rtl/$(basename "${rtl[index]}")"
   done
 fi
 
@@ -69,6 +99,17 @@ for run in "${RUNS[@]}"; do
     done
   fi
 done
+
+# repeat each selected run with the seeds in SEEDS when it is set (SEEDS="1 2 3")
+if [ -n "${SEEDS:-}" ]; then
+  seeded=()
+  for run in "${selected[@]}"; do
+    for seed in $SEEDS; do
+      seeded+=("$(echo "$run" | sed 's/ +seed=[0-9]*//') +seed=$seed")
+    done
+  done
+  selected=("${seeded[@]}")
+fi
 
 # run, reading the scenarios from CASES_DIR when it is set
 extra=()

@@ -38,7 +38,7 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch where the scan chain passes from the reg_clk flops to the clk flops; it holds the last reg_clk bit through the low phase so that shift keeps its hold margin across the two clock trees"
+reason = "lockup latch where the scan chain passes from the reg_clk flops to the clk flops; it is open while reg_clk is low and closed while it is high, so the last reg_clk bit reaches the first clk flop half a period late and shift keeps its hold margin across the two clock trees"
 
 [[allow]]
 what = "unread_input"

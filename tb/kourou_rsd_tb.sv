@@ -436,7 +436,17 @@ module kourou_rsd_tb;
   logic [7:0] reg_job_address [SLOTS];
   logic [31:0] reg_job_data [SLOTS];
   logic reg_job_hold [SLOTS];
+  real reg_job_phase [SLOTS];
   logic [31:0] reg_job_result [SLOTS];
+
+  // phase window of the next transfer's sampling edge after a clk edge, none when negative
+  real reg_phase_start = -1.0;
+  real reg_phase_width = 1.0;
+  real reg_phase_seen;
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   // register port: one transfer (hold keeps reg_req high into the next transfer)
   task automatic reg_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -448,6 +458,7 @@ module kourou_rsd_tb;
     reg_job_address[ticket % SLOTS] = address;
     reg_job_data[ticket % SLOTS] = data;
     reg_job_hold[ticket % SLOTS] = hold;
+    reg_job_phase[ticket % SLOTS] = reg_phase_start;
     wait (reg_jobs_done > ticket);
     read_data = reg_job_result[ticket % SLOTS];
   endtask
@@ -461,6 +472,8 @@ module kourou_rsd_tb;
       wait (reg_jobs_done != reg_jobs_posted);
       slot = reg_jobs_done % SLOTS;
       @(negedge reg_clk);
+      if (reg_job_phase[slot] >= 0.0)
+        align_reg_phase(reg_job_phase[slot]);
       reg_req = 1'b1;
       reg_we = reg_job_write[slot];
       reg_addr = reg_job_address[slot];
@@ -491,6 +504,23 @@ module kourou_rsd_tb;
         reg_jobs_done++;
     end
   end
+
+  // Wait for a falling reg_clk edge whose next rising edge falls in the phase window after a clk
+  // rising edge. The two periods nearly repeat every 10 reg_clk cycles, on a grid of about 0.87 ns.
+  task automatic align_reg_phase(input real start);
+    real offset;
+    for (int cycles = 0; cycles < 40; cycles++) begin
+      offset = $realtime + REG_PERIOD / 2.0 - clk_rise_time;
+      while (offset >= clk_period)
+        offset -= clk_period;
+      if (offset >= start && offset < start + reg_phase_width) begin
+        reg_phase_seen = offset;
+        return;
+      end
+      @(negedge reg_clk);
+    end
+    fail($sformatf("no reg_clk edge within %0.2f ns of %0.2f ns after a clk edge", reg_phase_width, start));
+  endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value, input logic hold = 1'b0);
     reg_transfer(1'b0, address, 32'd0, value, hold);
@@ -915,6 +945,114 @@ module kourou_rsd_tb;
     check_counters(file_name);
   endtask
 
+  // review: the review cases with stalls, then the syndrome half hazard under continuous input
+  task automatic run_review();
+    int first;
+    int count;
+    int halves_first;
+    int halves_count;
+    load_scenario(0, "review.hex", first, count);
+    load_scenario(1, "halves.hex", halves_first, halves_count);
+    initial_reset();
+    valid_percent = 85;
+    ready_percent = 80;
+    drain_on_config = 1'b0;
+    note("review.hex: source valid 85%, sink ready 80%, CONFIG changed behind the closed blocks");
+    decode_blocks(first, count, "review.hex");
+    check_counters("review.hex");
+    run_halves(halves_first, halves_count);
+  endtask
+
+  // Review row 2. A depth-8 block retries into round 4 while two depth-1 blocks close behind it. The
+  // second of them has the parity of the older block's syndrome half and must wait until that
+  // block's last round ends. BLOCKS, polled throughout, shows the older block still in DECODE after
+  // the block after next has closed. An overwritten half would show as wrong data or flags of the
+  // older block's later attempts, which the output check compares with the model.
+  task automatic run_halves(input int first, input int count);
+    logic aborted;
+    logic polling;
+    longint base;
+    int expected;
+    int reached;
+    longint closed_at [MAX_BLOCKS];
+    longint busy_until [MAX_BLOCKS];
+    longint done_by [MAX_BLOCKS];
+    valid_percent = 100;
+    ready_percent = 100;
+    drain_on_config = 1'b0;
+    base = sum_blocks;
+    for (int b = 0; b < count; b++) begin
+      closed_at[b] = -1;
+      busy_until[b] = -1;
+      done_by[b] = -1;
+    end
+    note($sformatf("halves.hex: %0d blocks from BLOCKS %0d, source always valid, sink always ready", count, base));
+    polling = 1'b1;
+    fork
+      begin
+        stream_blocks(first, count, aborted);
+        if (aborted)
+          fail("halves.hex: stream interrupted");
+        drain_output("halves.hex");
+        polling = 1'b0;
+      end
+
+      // note each block's close
+      begin
+        int next_block;
+        longint boundary;
+        next_block = first;
+        boundary = beats_accepted + block_input_count[first];
+        while (next_block < first + count) begin
+          @(negedge clk);
+          #0.1;
+          if (beats_accepted >= boundary) begin
+            closed_at[next_block - first] = clk_cycle;
+            next_block++;
+            if (next_block < first + count)
+              boundary += block_input_count[next_block];
+          end
+        end
+      end
+
+      // poll BLOCKS, keeping for each block the last read started while it was in DECODE
+      while (polling) begin
+        longint started;
+        logic [31:0] value;
+        started = clk_cycle;
+        reg_read(ADDRESS_BLOCKS, value);
+        for (int b = 0; b < count; b++)
+          if (longint'(value) <= base + b)
+            busy_until[b] = started;
+          else if (done_by[b] < 0)
+            done_by[b] = clk_cycle;
+      end
+    join
+
+    // the older block of each hazard must still be in DECODE when the block after next closes
+    expected = 0;
+    reached = 0;
+    for (int b = 0; b + 2 < count; b++) begin
+      logic designed;
+      designed = config_depth(block_config[first + b]) > 1 && config_depth(block_config[first + b + 1]) == 1 &&
+                 config_depth(block_config[first + b + 2]) == 1;
+      if (designed)
+        expected++;
+      if (closed_at[b + 2] >= 0 && busy_until[b] >= closed_at[b + 2]) begin
+        reached++;
+        note($sformatf("block %0d closed at cycle %0d with block %0d in DECODE for %0d to %0d more cycles (rounds %0d)",
+                       b + 3, closed_at[b + 2], b + 1, busy_until[b] - closed_at[b + 2],
+                       done_by[b] - closed_at[b + 2], block_rounds[first + b]));
+      end else if (designed)
+        note($sformatf("block %0d closed at cycle %0d after block %0d left DECODE by cycle %0d", b + 3,
+                       closed_at[b + 2], b + 1, done_by[b]));
+    end
+    note($sformatf("syndrome half hazard reached %0d times, %0d designed", reached, expected));
+    if (reached < expected)
+      fail($sformatf("halves.hex reached the syndrome half hazard %0d times, expected %0d", reached, expected));
+    check_counters("halves.hex");
+  endtask
+
   // stress: long retries under continuous input, a run of depth-8 blocks and then one of depth-4 blocks
   task automatic run_stress();
     int first;
@@ -1115,18 +1253,32 @@ module kourou_rsd_tb;
     end
 
     // Poll STATUS back to back after each write. Bit 1 must clear once and then stay clear until
-    // the next write. Every second write keeps its request held, so the polls fall on both phases.
-    note("STATUS bit 1 after CONFIG writes");
+    // the next write. A toggle back from the core can be short, so whether a poll sees it depends on
+    // the phase of reg_clk against clk. The writes therefore sweep that phase in eight windows of
+    // an eighth of the clk period, each with and without the request held, so the polls fall on
+    // both reg_clk phases at every clock phase whatever the seed.
+    note("STATUS bit 1 after CONFIG writes, swept over the clock phase");
+    reg_phase_width = clk_period / 8.0;
     for (int trial = 0; trial < 16; trial++) begin
       logic cleared;
+      int rises;
+      string request;
+      request = (trial % 2 == 0) ? "held" : "dropped";
+      reg_phase_start = real'(trial / 2) * reg_phase_width;
       reg_write(ADDRESS_CONFIG, (trial % 2 == 0) ? other_config : smoke_config, trial % 2 == 0);
+      reg_phase_start = -1.0;
       cleared = 1'b0;
+      rises = 0;
       for (int poll = 0; poll < 14; poll++) begin
         reg_read(ADDRESS_STATUS, status, poll < 13);
-        if (cleared && status[1])
+        if (cleared && status[1]) begin
           fail($sformatf("STATUS[1] set again %0d reads after it cleared, with no new CONFIG write", poll));
+          rises++;
+        end
         cleared = cleared || !status[1];
       end
+      note($sformatf("trial %0d: write sampled %0.2f ns after a clk edge, request %s, %0d rises after the clear",
+                     trial, reg_phase_seen, request, rises));
       if (!cleared)
         wait_config_loaded("STATUS polled after a CONFIG write");
     end
@@ -1794,7 +1946,7 @@ module kourou_rsd_tb;
       "latency": run_latency();
       "depths": run_scenario("depths.hex", 100, 70, 1'b0);
       "lengths": run_scenario("lengths.hex", 75, 100, 1'b1);
-      "review": run_scenario("review.hex", 85, 80, 1'b0);
+      "review": run_review();
       "registers": run_registers();
       "resets_core": run_resets_core();
       "resets_register": run_resets_register();

@@ -430,6 +430,20 @@ def random_block(rng, name, config, counts):
     return scenario(name, config, original, errors)
 
 
+# R2: a depth-8 block retries codeword 0 in round 3 while the block after next, at depth 1 and clean,
+# has already closed and waits for the syndrome half of the same parity
+def review_r2(rng):
+    older = Config(depth=8, span=1, cap=32, round_limit=4)
+    newer = Config(depth=1, span=1, cap=32, round_limit=4)
+    roles = ["third", "second", "source", "alone", "alone", "alone", "alone", "lost"]
+    scenarios = []
+    for index in range(2):
+        scenarios.append(chain_block(rng, "R2 older #%d" % index, older, roles))
+        scenarios.append(random_block(rng, "R2 next #%d" % index, newer, [6]))
+        scenarios.append(random_block(rng, "R2 after next #%d" % index, newer, [0]))
+    return scenarios
+
+
 # error counts of the chain roles
 CHAIN_ERRORS = {"source": 16, "lost": 40}
 
