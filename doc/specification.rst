@@ -649,6 +649,59 @@ asynchronously and released through synchronizers. In ``shift`` the tester drive
 pins from one source, so the two clocks are timed as related clocks and a chain may pass from
 one to the other.
 
+Clock tree
+----------
+
+The ``clk`` tree is built from its sinks, which fall into the branches of the table. The 19
+clock gates of the RTL each reach registers over much of the core, so each gate is copied for
+every region of at most 300 um of its registers, on the same enable and test enable, and each
+copy is placed at the centroid of its registers. The tree builder then balances the 74 gate
+copies against the ungated registers as one tree, with subtrees of the same depth below each.
+
+.. list-table:: Branches of the clk tree
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Branch
+     - Sinks
+     - Copies of the gate
+   * - ungated registers
+     - 2,044
+     -
+   * - lane front gate (``lanes.front_clk``)
+     - 622
+     - 14
+   * - lane back gate (``lanes.back_clk``)
+     - 497
+     - 10
+   * - solver control gate (``solver.control_clk``)
+     - 259
+     - 16
+   * - 16 solver group gates (delta and theta of groups 0 to 7)
+     - 64 or 72 each
+     - 2 or 3 each
+   * - SRAM clock pins
+     - 5
+     - SRAM clock branch
+
+The builder balances the branches only coarsely, so the leaves are then trimmed. The target is
+the 98th percentile of the latest register arrival of every leaf at the slow corner. A leaf
+buffer that drives only registers and arrives early is first weakened from sg13g2_buf_8 to
+sg13g2_buf_4, and then gets one sg13g2_buf_2 in front of it per round while its latest register
+stays at or below the target. Registers that the builder left on a branch net get a leaf buffer
+of their own. The builder's dummy loads are not used, because trimming evens out the arrivals
+directly. The registers' arrivals of ``clk`` must then lie within 0.35 ns of each other at the
+slow corner, which ``make clock-tree`` checks on the routed block.
+
+The ``reg_clk`` tree is small, and a chain of sg13g2_buf_8 at its root brings its registers level
+with the ``clk`` registers. The chain is needed in ``shift``. The kit's scan flop times D against
+its clock whatever SE holds, so timing sign-off times the functional crossings for hold in that
+mode, from the ``reg_clk`` request toggles and the held configuration word into the ``clk``
+synchronizers and ``config_cap``, and from the ``clk`` acknowledge toggles into the ``reg_clk``
+synchronizers. Without the chain, ``reg_clk`` would arrive about 1.65 ns early and those paths
+would miss hold by up to 1.55 ns at the fast corner. The lockup latch covers the scan chain
+alone.
+
 SRAM clock branch
 -----------------
 

@@ -100,11 +100,13 @@ detailed_placement
 
 # Build the tree
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold
-# at most eight sinks.
+# at most eight sinks. The builder's dummy loads, which even out branch
+# capacitance, are left out: the trim step below evens out the arrivals
+# themselves, and the dummy loads would only draw clock power.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # Split clock nets over the fanout limit
 # The tree builder can leave a small tree's root with more than eight
@@ -154,11 +156,13 @@ report_clock_latency -scenes slow
 
 # Even out the leaf arrivals of clk
 # The tree builder balances the gated subtrees against the ungated leaves only
-# coarsely. Every leaf buffer whose registers all arrive early enough gets one
-# small buffer in front of it per round, while its latest register stays at or
-# below the 98th percentile of the latest arrivals of all leaves. Registers
-# that the builder left on a branch net beside tree buffers get a leaf buffer
-# of their own at their centroid instead, so no subtree moves as a whole.
+# coarsely. The target is the 98th percentile of the latest register arrival
+# of every leaf. A leaf buffer that drives only registers and arrives early
+# enough is first weakened to sg13g2_buf_4, which costs no cell, and then
+# gets one small buffer in front of it per round while its latest register
+# stays at or below the target. Registers that the builder left on a branch
+# net beside tree buffers get a leaf buffer of their own at their centroid,
+# so no subtree moves as a whole.
 proc clk_arrival {pin_name} {
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -205,13 +209,23 @@ set latest [lsort -real [lmap leaf [register_leaves] { lindex $leaf 2 }]]
 set trim_target [lindex $latest [expr {int(0.98 * [llength $latest])}]]
 set trim_master [$db findMaster sg13g2_buf_2]
 set leaf_master [$db findMaster sg13g2_buf_8]
+set weak_leaf_master [$db findMaster sg13g2_buf_4]
+set weaken_delay 0.05e-9
 set trim_delay 0.12e-9
 set trim_count 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set moved {}
+  set resized {}
   set round_start $trim_count
   foreach leaf [register_leaves] {
     lassign $leaf driver register_only arrival registers
+    if {$register_only && $round == 1} {
+      if {[[$driver getMaster] getName] eq "sg13g2_buf_8" && $arrival + $weaken_delay <= $trim_target} {
+        $driver swapMaster $weak_leaf_master
+        lappend resized $driver
+      }
+      continue
+    }
     if {$arrival + $trim_delay > $trim_target + 0.01e-9} continue
     set stage_net [odb::dbNet_create $block clock_trim_net_$trim_count]
     $stage_net setSigType CLOCK
@@ -245,7 +259,7 @@ for {set round 1} {$round <= 3} {incr round} {
     [$stage findITerm X] connect $stage_net
     incr trim_count
   }
-  if {$trim_count == $round_start} break
+  if {$trim_count == $round_start && ![llength $resized]} break
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -255,7 +269,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set delay [expr {[clk_arrival [$driver getName]/A] - [clk_arrival [$stage getName]/A]}]
     set trim_delay [expr {max($trim_delay, $delay)}]
   }
-  report_leaf_spread "trim round $round, $trim_count buffers so far"
+  report_leaf_spread "trim round $round, [llength $resized] leaves weakened, $trim_count buffers so far"
 }
 puts "cts: $trim_count trim buffers"
 
