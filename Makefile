@@ -10,6 +10,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -148,14 +149,19 @@ layout: finish
 
 # Hand-off views
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb flow/kit.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc)
 
 # Each view is written in a session of its own, so that no corner or mode
-# leaks into another's view.
+# leaks into another's view. A corner's model session reads the parasitics,
+# port slews and delays that its corner session writes, and the constraints
+# read both SPEFs, so they come last.
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
 	$(call run_stage,views_abstract,env VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_antenna,$(OPENROAD) -python -exit scripts/lef_antenna.py $(FINAL_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP).lef --unread 'reg_wdata[31:16]' --report $(VIEWS_DIR)/antenna.csv)
 	$(call run_stage,views_slow,env VIEW=slow $(OPENROAD) -exit -no_init flow/views.tcl)
 	$(call run_stage,views_fast,env VIEW=fast $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_slow_model,env VIEW=slow_model $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_fast_model,env VIEW=fast_model $(OPENROAD) -exit -no_init flow/views.tcl)
 	$(call run_stage,views_func,env VIEW=func $(OPENROAD) -exit -no_init flow/views.tcl)
 	$(call run_stage,views_shift,env VIEW=shift $(OPENROAD) -exit -no_init flow/views.tcl)
 
@@ -208,7 +214,7 @@ four-state:
 # Clock arrivals at the register and SRAM clock pins
 .PHONY: clock-tree clock-tree-test utilization utilization-test
 clock-tree: $(FINAL_DIR)/$(TOP).odb
-	python3 scripts/clock_tree.py $(FINAL_DIR)/$(TOP).odb --out build/clock_tree --openroad $(OPENROAD)
+	python3 scripts/clock_tree.py $(FINAL_DIR)/$(TOP).odb --out build/clock_tree --openroad $(OPENROAD) --max-skew 0.35
 
 # Show that the measurement rejects an SRAM clock pin left open
 clock-tree-test: $(CTS_DIR)/$(TOP).odb
@@ -269,10 +275,11 @@ scan-shift-test: $(FINAL_DIR)/$(TOP).odb
 
 # Whole sign-off of the routed block, with the project's own checks
 .PHONY: signoff
-signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test
+signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test \
+  fanout-registers fanout-registers-test check-model check-model-test lef-antenna-test
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
-	$(MAKE) current-density current-density-test
+	$(MAKE) current-density current-density-test sram-window sram-window-test
 
 # SRAM clock lead window from Liberty and the final layout
 .PHONY: sram-window sram-window-test
@@ -312,3 +319,36 @@ fanout-registers-test: $(PLACE_DIR)/$(TOP).odb
 .PHONY: proofs
 proofs:
 	tests/formal/run_proofs.sh
+
+# Liberty models against flat timing of the routed block, 20 ps per port group and port
+.PHONY: check-model check-model-test lef-antenna-test
+MODEL_CHECK = python3 scripts/check_model.py --views $(VIEWS_DIR) --design $(FINAL_DIR)/$(TOP).odb \
+  --unread 'reg_wdata[31:16]' --openroad $(OPENROAD) --sta $(STA)
+check-model: views
+	$(MODEL_CHECK) --out build/check_model
+
+# Show that the check rejects a model with one raised setup arc
+check-model-test: views
+	@mkdir -p build
+	@echo "check-model-test: a raised setup arc of s_axis_tvalid must fail the check"
+	@$(MODEL_CHECK) --out build/check_model_clean > build/check_model_clean.log 2>&1 || true
+	@grep -q "^group " build/check_model_clean.log || { echo "check-model-test: FAIL the clean check did not run"; exit 1; }
+	@if $(MODEL_CHECK) --out build/check_model_bad --edit slow tests/cases/model_bad/change_arc.py > build/check_model_bad.log 2>&1; then \
+	  echo "check-model-test: FAIL the changed model passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" build/check_model_bad.log || \
+	  { echo "check-model-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/model_bad/expected.txt
+	@grep -F "check_model: FAIL" tests/cases/model_bad/expected.txt | while read -r line; do \
+	  if grep -qF "$$line" build/check_model_clean.log; then echo "check-model-test: FAIL the clean model also reports: $$line"; exit 1; fi; done
+	@echo "check-model-test: PASS"
+
+# Show that the antenna step rejects an input pin that reaches no cell
+lef-antenna-test: views
+	@mkdir -p build/lef_antenna_bad
+	@echo "lef-antenna-test: an input pin without a cell must fail the antenna step"
+	@grep -v 'ANTENNA\|^# Antenna' $(VIEWS_DIR)/$(TOP).lef > build/lef_antenna_bad/$(TOP).lef
+	@if $(OPENROAD) -python -exit scripts/lef_antenna.py $(FINAL_DIR)/$(TOP).odb build/lef_antenna_bad/$(TOP).lef \
+	  --unread 'reg_wdata[31:16]' --edit tests/cases/lef_antenna_bad/disconnect.py > build/lef_antenna_bad.log 2>&1; then \
+	  echo "lef-antenna-test: FAIL the open pin passed"; exit 1; fi
+	@grep -F -f tests/cases/lef_antenna_bad/expected.txt build/lef_antenna_bad.log || \
+	  { echo "lef-antenna-test: FAIL the step did not name the open pin"; exit 1; }
+	@echo "lef-antenna-test: PASS"

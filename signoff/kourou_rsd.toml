@@ -85,3 +85,24 @@ reason = "the counter value is held in clk from before the acknowledge toggles u
 
 [power]
 workload = "test=workload"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/kourou_rsd.lef"
+built = "build/views/kourou_rsd.lef"
+
+[[rebuilt]]
+committed = "views/kourou_rsd_slow_1p08V_125C.lib"
+built = "build/views/kourou_rsd_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/kourou_rsd_fast_1p32V_m40C.lib"
+built = "build/views/kourou_rsd_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/kourou_rsd_func.sdc"
+built = "build/views/kourou_rsd_func.sdc"
+
+[[rebuilt]]
+committed = "views/kourou_rsd_shift.sdc"
+built = "build/views/kourou_rsd_shift.sdc"
