@@ -4,9 +4,9 @@
 import argparse
 import csv
 import os
-import subprocess
 import sys
-import threading
+
+from tool_session import run_session
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("slow", "fast")
@@ -66,20 +66,10 @@ def measure(arguments):
     print(f"clock_tree: running {' '.join(command)}, log in {log_path}")
 
     try:
-        process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, bufsize=1)
+        with open(log_path, "w") as log:
+            status, timed_out = run_session(command, environment, ROOT, log, timeout=arguments.timeout)
     except OSError as error:
         stop(f"cannot start {arguments.openroad}: {error}")
-    # Stop a hung session by its own id, since a time-out is a failure too
-    watchdog = threading.Timer(arguments.timeout, process.kill)
-    watchdog.start()
-    with open(log_path, "w") as log:
-        for line in process.stdout:
-            log.write(line)
-            sys.stdout.write(line)
-    status = process.wait()
-    timed_out = not watchdog.is_alive()
-    watchdog.cancel()
     if timed_out:
         stop(f"openroad ran over {arguments.timeout:.0f} s")
     if status != 0:

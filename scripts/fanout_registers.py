@@ -3,9 +3,9 @@
 
 import argparse
 import os
-import subprocess
 import sys
-import threading
+
+from tool_session import run_session
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUTS = ("netlist_registers.csv", "fanout_bits.csv", "fanout_registers.csv", "fanout_registers.txt")
@@ -31,19 +31,11 @@ def run_stage(stage, arguments, log):
                os.path.join(ROOT, "scripts", "fanout_registers.tcl")]
     print(f"fanout_registers: {stage} stage, running {' '.join(command)}")
     try:
-        process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, bufsize=1)
+        status, timed_out = run_session(command, environment, ROOT, log, timeout=arguments.timeout)
     except OSError as error:
         stop(f"cannot start {arguments.openroad}: {error}")
-
-    # Stop a hung session by its own id, since a time-out is a failure too
-    watchdog = threading.Timer(arguments.timeout, process.kill)
-    watchdog.start()
-    for line in process.stdout:
-        log.write(line)
-        sys.stdout.write(line)
-    status = process.wait()
-    watchdog.cancel()
+    if timed_out:
+        stop(f"the {stage} stage ran over {arguments.timeout:.0f} s")
     if status != 0:
         stop(f"the {stage} stage ended with status {status}, log in {log.name}")
 

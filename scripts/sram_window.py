@@ -6,9 +6,9 @@ import math
 import csv
 import os
 import re
-import subprocess
 import sys
-import threading
+
+from tool_session import run_session
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -254,20 +254,11 @@ def measure(arguments):
     log_path = os.path.join(arguments.out, "sram_window.log")
     print(f"sram_window: running {' '.join(command)}, log in {log_path}")
     try:
-        process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, bufsize=1)
+        with open(log_path, "w") as log:
+            status, timed_out = run_session(command, environment, ROOT, log, echo="sram_window:",
+                                            timeout=arguments.timeout)
     except OSError as error:
         stop(f"cannot start {arguments.openroad}: {error}")
-    watchdog = threading.Timer(arguments.timeout, process.kill)
-    watchdog.start()
-    with open(log_path, "w") as log:
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith("sram_window:"):
-                sys.stdout.write(line)
-    status = process.wait()
-    timed_out = not watchdog.is_alive()
-    watchdog.cancel()
     if timed_out:
         stop(f"openroad ran over {arguments.timeout:.0f} s")
     if status != 0:
