@@ -5,50 +5,76 @@ Kourou-RSD integration notes
 Kourou-RSD is a flat hard block, ``kourou_rsd``, that decodes the interleaved RS(255,223)
 telemetry of one downlink channel. The receiver instantiates it twice, one for each channel,
 between the frame synchronizer and the receiver's output. These notes cover what you need to
-place, connect and sign off the block at the top level. The ports and registers are specified
-in *Kourou-RSD interface*, and the sizes and clocks are derived in *Kourou-RSD specification*,
-Floorplan and Clocks and modes.
+place, connect, clock, power and test the block at the top level. The ports and registers are
+specified in *Kourou-RSD interface*, and the sizes and clocks are derived in *Kourou-RSD
+specification*, Floorplan and Clocks and modes.
 
 
 Hand-off views
 ==============
 
-``make views`` builds all views from a clean checkout and writes them to ``build/views/``.
+``make views`` builds every view from the final layout and writes it to ``build/views/``. The
+text views are also committed under ``views/``, and sign-off's rebuilt check compares them
+with the views of a build from a clean checkout. The layout, the netlist and the parasitics are
+not committed, so you build them with ``make views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 38 36
+   :widths: 22 34 14 30
 
    * - View
      - File
-     - Notes
+     - Target
+     - Committed under ``views/``
    * - layout
      - ``kourou_rsd.gds``
-     - kit cells and SRAMs merged in
+     - ``make views``
+     - no
    * - abstract
      - ``kourou_rsd.lef``
-     - outline, pins, obstructions up to TopMetal1, keep-out
-   * - timing, slow corner
-     - ``kourou_rsd_slow_1p08V_125C.lib``
-     - ``func`` mode
-   * - timing, fast corner
-     - ``kourou_rsd_fast_1p32V_m40C.lib``
-     - ``func`` mode
+     - ``make views``
+     - yes
    * - netlist
      - ``kourou_rsd.v``
-     - final netlist with stitched scan chains
-   * - parasitics
-     - ``kourou_rsd.spef``
-     - extracted from the routed block
+     - ``make views``
+     - no
+   * - timing, slow corner
+     - ``kourou_rsd_slow_1p08V_125C.lib``
+     - ``make views``
+     - yes
+   * - timing, fast corner
+     - ``kourou_rsd_fast_1p32V_m40C.lib``
+     - ``make views``
+     - yes
+   * - parasitics, slow corner
+     - ``kourou_rsd_slow_1p08V_125C.spef``
+     - ``make views``
+     - no
+   * - parasitics, fast corner
+     - ``kourou_rsd_fast_1p32V_m40C.spef``
+     - ``make views``
+     - no
    * - constraints, functional
      - ``kourou_rsd_func.sdc``
-     - ``clk``, ``reg_clk``, port budgets
+     - ``make views``
+     - yes
    * - constraints, scan shift
      - ``kourou_rsd_shift.sdc``
-     - both clocks at 25 MHz
+     - ``make views``
+     - yes
 
-The netlist is the one from the layout. Its ``scan_out`` is driven by the chains, while the
-RTL ties it low.
+The Liberty models are written for each corner with ``scan_en`` and ``scan_mode`` left free, so
+each model serves both ``func`` and ``shift``. Your top applies its own case analysis on those
+pins. The arcs start at the pins and leave out the port drivers. Your top adds the delay of
+its own driver from each pin's capacitance, which includes the block's wire to its first cell.
+The setup and hold arcs are single values that don't scale with your slews, so the models hold
+for the drivers and loads given under Port timing. The LEF carries
+the outline, the pins and the obstructions, and for each signal pin the antenna gate and
+diffusion areas taken from the layout, which your antenna check needs.
+
+The GDS has the kit cells and SRAMs merged in. The netlist is the final one of the layout,
+with the scan chains stitched. Its ``scan_out`` is driven by the chains, while the RTL ties it
+low.
 
 
 Placement and pins
@@ -61,52 +87,267 @@ Place the block unrotated, so that its pin edges face the units they connect to:
 * register port, scan, ``rst_n`` and ``reg_clk`` on the south edge
 * ``clk`` on the north edge, beside the keep-out
 
-The outline from the first synthesis is 1,711.20 x 1,220.94 um. The north-east corner of the
-block, a quarter of its width by a third of its height (427.68 x 408.24 um), is kept out for
-the chip PLL and its guard ring. The block has no cells, routing or power grid there
-on any layer, and the LEF marks it. Each instance carries the same keep-out.
+Pins on the east and west edges are on Metal3, and pins on the north and south edges on
+Metal2. The outline is 1,711.20 x 1,220.94 um. The north-east corner of the block, a quarter of
+its width by a third of its height (427.68 x 408.24 um, from x = 1,283.52 um and y = 812.70 um),
+is kept out for the chip PLL and its guard ring. The block has no cells, routing or power grid
+there on any layer. Each instance carries the same keep-out.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 Provide these clocks:
 
 * ``clk``, 115 MHz from the chip PLL, entering on the north edge
 * ``reg_clk``, 50 MHz, asynchronous to ``clk``, from the register controller's clock
-* in scan shift, 25 MHz from the tester on both clock pins
+* in scan shift, 25 MHz from the tester on both clock pins, from one source
 
-The port budgets assume the chip meets them on its side of each port: 3.5 ns of input delay
-on the input stream and ``m_axis_tready``, 3.9 ns of output delay on the output stream and
-``s_axis_tready``, and 10 ns each way on the register port. The block is timed with
-sg13g2_buf_2 drivers (sg13g2_buf_8 on the clocks) and 10 fF loads.
+The table gives the insertion delay from each clock pin to the clock pins inside the block,
+midway between the early and the late arrival. Balance your tree to the register mean of each
+clock. The SRAM clock pins are driven about 1.15 ns (slow corner) ahead of the registers on
+purpose, to give the SRAM inputs their hold, and they need no balancing from your side.
 
-``rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each must be
-held for at least 80 ns. The block synchronizes their release itself. Assert both at power-up.
-A core reset cuts a block that is being sent. Reset the receiver's output side with
-``rst_n`` or let it drop a block that ends without TLAST.
+.. list-table:: Clock insertion delay (ns), min, mean and max
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Clock
+     - Sinks
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, −40 C
+   * - ``clk``
+     - 4,462 register clock pins
+     - 1.761, 1.864, 1.980
+     - 0.780, 0.832, 0.913
+   * - ``clk``
+     - 5 SRAM clock pins
+     - 0.664, 0.706, 0.739
+     - 0.329, 0.339, 0.344
+   * - ``reg_clk``
+     - 84 register clock pins (83 flops and the lockup latch)
+     - 1.864, 1.873, 2.010
+     - 0.811, 0.819, 0.869
+
+These figures are those of the released layout (*Release 1.0*), measured by ``make
+clock-tree`` with nominal extraction. Sign-off's timer scales the wire capacitance by 1.12 at
+the slow corner and 0.88 at the fast corner, as the Liberty models do, and puts the register
+means at 1.922 and 0.807 ns for ``clk`` and 1.886 and 0.815 ns for ``reg_clk``. The
+Liberty models give the spread of each clock pin as its minimum and maximum clock tree path.
+
+Port timing
+-----------
+
+Each port budget counts from the clock edge at a register near the mean of the block's tree,
+not from the clock pin. An input delay is the time your logic may take from that edge to the
+block's pin, and an output delay the time your logic needs after the block's pin. This holds
+when your tree is balanced to the block's register mean. The SDC views hold these budgets, and
+sign-off met them in both modes at every corner.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - ``func``, 115 and 50 MHz
+     - ``shift``, 25 MHz
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``, ``scan_in``
+     - ``clk``
+     - input 3.5
+     - input 16
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``s_axis_tready``, ``scan_out``
+     - ``clk``
+     - output 3.9
+     - output 18
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 10
+     - input 16
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 10
+     - output 18
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - at most 8.695 from the pin, no hold check
+     - held at 1
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+
+Every budget has a minimum of 0. The block therefore takes inputs that change right at the
+reference edge, and its outputs are held long enough only for a receiver without a hold
+requirement of its own. The block is timed with an sg13g2_buf_2 driving each input
+(sg13g2_buf_8 on ``clk`` and ``reg_clk``) and a load of 10 fF on each output. Setup uncertainty
+is 3% of the period, hold uncertainty 0.05 ns, and the derates are 5% on cells and wires.
 
 
-Scan
-====
+Timing with the models
+----------------------
 
-The block has eight scan chains of equal length within ten flops. Connect ``scan_in[7:0]`` and
-``scan_out[7:0]`` to eight chains of the chip's test controller, and drive ``scan_en`` and
-``scan_mode`` from it. In scan shift both are 1 and both clock pins run at 25 MHz. In
-functional mode tie both to 0. ``scan_mode`` = 1 passes the resets straight through the
-synchronizers. Hold ``rst_n`` and ``reg_rst_n`` high while you shift. One chain begins with
-the ``reg_clk`` flops and passes to ``clk`` through a lockup latch inside the block.
+The setup and hold arcs of each model already carry the block's derates of 0.95 early and 1.05
+late, so never apply a ``-cell_check`` derate to the block instance. The clock-to-output arcs
+and the clock tree paths hold plain delays, which your top derates like those of any cell.
+Time the block with the same cell derates as its own, 0.95 and 1.05.
+
+An arc holds one delay, and at one corner an output path's early delay is shorter than its late
+one, so each model serves part of the checks.
+
+.. list-table:: Checks served by each model
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Model
+     - Setup
+     - Hold
+   * - slow, ``kourou_rsd_slow_1p08V_125C.lib``
+     - inputs and outputs
+     - inputs
+   * - fast, ``kourou_rsd_fast_1p32V_m40C.lib``
+     - inputs
+     - inputs and outputs
+
+Read output setup at the slow corner and output hold at the fast corner. ``make check-model``
+compares both models with flat timing of the routed block in both modes, within 20 ps for
+every port. It does not compare the resets, which the block bounds by ``set_max_delay`` rather
+than by a clock, or the scan ports in ``func``, which carry no scan data there.
 
 
 Power
 =====
 
-The block's supply pins, VDD and VSS, are vertical TopMetal1 straps. The block uses no
-TopMetal2. Your horizontal TopMetal2 grid can therefore run across it and join each strap with
-TopVia2 where it crosses. The SRAM array supply (VDDARRAY) is joined to VDD inside the block.
+The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps, 4 um wide with a VDD
+and VSS pair every 60 um, 28 straps of each net. In die coordinates of the unrotated block the
+VSS straps are centred at x = 35.36 + 60·k um and the VDD straps at x = 47.36 + 60·k um
+(k = 0 to 27). The 21 pairs west of the keep-out run from about y = 14.5 um to 1,206.0 um. The
+7 pairs south of the keep-out (k = 21 to 27) stop at y = 811.06 um. The SRAM array supply
+(VDDARRAY) is joined to VDD inside the block.
 
-The IR drop limit is shared between the levels of the hierarchy, because their drops add. The
-block takes 3% of the supply on each rail, from its TopMetal1 pins to its cells, and the block's
-sign-off checks that share with the LEF's DC current limits met. The chip grid must therefore
-bring the supply to the block's pins within the chip's limit less those 3%. If the chip allows
-5% in all, for example, its grid may drop 2% down to the block's pins.
+The block uses no TopMetal2, which is left to your grid. Run your horizontal TopMetal2 across
+the block and join each strap with TopVia2 where a stripe of its own net crosses it. Place at
+least one TopMetal2 stripe of each net below y = 811 um, so that the short straps south of
+the keep-out are fed as well. The block's IR figure assumes every strap is held at the supply.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Value
+     - Condition
+   * - power on the workload run
+     - 32.5 mW
+     - typical corner (1.2 V, 25 C), ``func``
+   * - supply current
+     - 27.1 mA
+     - the same run at 1.2 V
+   * - of which the clock tree
+     - 10.0 mW
+     -
+   * - of which the SRAMs
+     - 4.7 mW
+     -
+   * - leakage
+     - 0.012 mW
+     -
+   * - static IR drop, VDD
+     - 0.036% (0.44 mV)
+     - from the TopMetal1 pins to the cells
+   * - static IR drop, VSS
+     - 0.030% (0.36 mV)
+     - from the TopMetal1 pins to the cells
+
+These figures are those of the released layout (*Release 1.0*). The workload
+run is sustained depth-8 traffic with two codeword retries per codeblock.
+
+The requirement allows a static IR drop of 3% of the supply on each rail. In a hierarchy the
+drops of the levels add, so that 3% is shared between your grid and the block. The block was
+signed off within the whole 3% and uses 0.036% of it. Your grid's drop down to the block's
+pins and the block's own drop must stay within 3% together.
+
+
+What the block leaves to the chip
+=================================
+
+The block's sign-off left these items unchecked. Cover them in the chip's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - What to do
+   * - metal density and fill
+     - The block has no metal fill, and its DRC did not check density. Fill and check density
+       over the block's area with the chip.
+   * - SRAM interiors
+     - DRC and LVS treated the five kit SRAMs as black boxes. The GDS view has them merged in,
+       so run the chip's DRC and LVS on the merged layout.
+   * - glitch power, dynamic IR drop
+     - Power comes from a zero-delay run of the workload, and the IR drop is static. The rows
+       are filled with plain fill cells, without decoupling cells.
+   * - crossings in ``shift``
+     - The crossings between ``clk`` and ``reg_clk`` were searched in ``func`` only, and for
+       their structure alone. Gray coding, pulse widths and data stability rest on the bench.
+   * - scan with delays
+     - The scan shift simulation has no delays, so the lockup latch and the shift hold rest on
+       timing sign-off alone. Capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a signed-off
+       mode. Time it and simulate your patterns with delays in the chip's test mode.
+   * - netlist against the RTL
+     - 116 of 14,910 compare points (coefficient loads of the Chien lanes) rest on 20,000
+       random cycles rather than on a proof. Include the block's netlist in your gate-level
+       simulation.
+
+
+Start-up
+========
+
+Bring the block up in this order:
+
+#. Start ``clk`` and ``reg_clk``, and hold ``scan_en`` and ``scan_mode`` at 0.
+#. Assert ``rst_n`` and ``reg_rst_n`` together for at least 80 ns (4 ``reg_clk`` cycles) with
+   both clocks running. Both resets are active low and may be asserted asynchronously.
+#. Release them in either order. The block synchronizes each release in its own domain. The
+   register port then sends the reset configuration (CONFIG = 0x00004818, depth 8, span 1,
+   erasure cap 32, round limit 4) to the core, and ``s_axis_tready`` rises once the core has
+   loaded it.
+#. Write CONFIG over the register port if you need other settings, and read STATUS until bit 1
+   (configuration transfer pending) and bit 0 (core in reset) are both 0.
+#. Start the input stream at a codeblock boundary. Each block whose first byte is transferred
+   after that read uses the new configuration.
+
+A core reset alone cuts a block that is being sent, which then ends without TLAST. Reset the
+receiver's output side together with ``rst_n``, or let it drop such a block.
+
+
+Scan
+====
+
+Connect ``scan_in[7:0]`` and ``scan_out[7:0]`` to eight chains of the chip's test controller,
+and drive ``scan_en`` and ``scan_mode`` from it. In scan shift both are 1, both clock pins run
+at 25 MHz from one source, and ``rst_n`` and ``reg_rst_n`` must be held high. ``scan_mode`` = 1
+passes the resets straight through the synchronizers, and ``scan_en`` is also the test enable
+of the clock gates. In functional mode hold both at 0.
+
+.. list-table:: Scan chains of the signed-off netlist
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Chain
+     - Length
+     - Order from ``scan_in`` to ``scan_out``
+   * - 0
+     - 569
+     - 83 ``reg_clk`` flops, the lockup latch (sg13g2_dllrq_1), 486 ``clk`` flops
+   * - 1 to 7
+     - 568 each
+     - ``clk`` flops
+
+The chains hold the 4,545 flops of the released netlist (*Release 1.0*), as ``make
+check-chains`` reads them from the stitched design. The first 83 flops of chain 0
+are clocked by ``reg_clk``, so ``scan_in[0]`` is taken on ``reg_clk``. The lockup latch is open
+while ``reg_clk`` is low, so the last ``reg_clk`` flop's bit reaches the ``clk`` flops half a
+cycle later, which keeps the shift's hold margin between the two trees.

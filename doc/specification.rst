@@ -1123,10 +1123,24 @@ under ``tests/cases`` on which it must fail.
      - the keep-out holds no cell, wire, pin or grid, pins are on their sides, macros face
        their logic, and the chains pass from ``reg_clk`` to ``clk`` through the lockup latch
    * - clock tree
-     - both clocks reach their registers at both corners, and each SRAM clock pin leads the
+     - both clocks reach their registers at both corners, the registers' arrivals of each clock
+       lie within 0.35 ns of each other at both corners, and each SRAM clock pin leads the
        register mean by 0.63 to 3.58 ns at the slow corner (SRAM clock branch)
    * - utilization
      - (standard cells + macros) over (core − keep-out) is at most 70% in the final layout
    * - current density
      - every supply wire and via carries at most the technology LEF's DC current limit, from
        the current tables of the IR check
+   * - SRAM window
+     - the lead window derived from the kit's Liberty tables and the measured paths (SRAM
+       clock branch) is not empty, and every table it needs is found
+   * - register fanout
+     - every register with more than 20 loads in the synthesized netlist is found in the
+       placed design with all its loads, and is listed with its slack and copies
+   * - timing models
+     - each corner's Liberty model, timed with the hand-off constraints, agrees with flat
+       timing of the routed block within 20 ps for every port group and port that it serves
+       (*Kourou-RSD integration notes*, Timing with the models)
+   * - pin antennas
+     - every signal pin of the abstract carries the gate and diffusion areas of the cells
+       that its net reaches, read back from the written LEF

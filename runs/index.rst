@@ -129,3 +129,40 @@ sign-off's.
      - 860,060
 
 The layout picture of the signed-off design is ``kourou_rsd_signoff.png``.
+
+Two more routed layouts followed, recorded in *Clock tree designed from its sinks*. Both used
+the frozen RTL and the placement of 479a5b3, and their figures are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 9 9 9 9 9 9
+
+   * - Run
+     - Flow commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - gate copies and trimmed leaves, clock power 15.1 mW
+     - fb4871d
+     - whole sign-off, record missed (power)
+     - +1.241
+     - 0.00
+     - +0.093
+     - 0
+     - 0
+     - 870,858
+   * - weakened leaves, no dummy loads
+     - 371c3db
+     - whole sign-off, record missed (power)
+     - +1.224
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 854,325
+
+The layout picture of the second is ``kourou_rsd_closure.png``.

@@ -9,47 +9,69 @@ hardened as one flat IHP SG13G2 block at 115 MHz with five kit SRAMs and four Ch
 lanes (`LANES = 4`). The requirements allow three or four lanes, and three miss the cycle
 budget at depth 8 in the worst case.
 
-![Routed layout](runs/kourou_rsd_signoff.png)
+![Routed layout](runs/kourou_rsd_closure.png)
 
-The block is signed off: `signoff run signoff/kourou_rsd.toml` gave SIGNOFF PASS, with 29
-checks passed and none failed or open, on the layout that the flow of commit 479a5b3 builds
-from the frozen RTL (recorded in `runs/2026-12-23-signoff.rst`). The project's own layout
-checks passed on the same layout. A rebuild of everything by `make signoff` in a fresh clone of
-commit 94535b4 gave the same netlists and passed again, with its figures within 2% of
-`runs/signoff.csv` (54 minutes at 8 threads).
+The block is released as 1.0: `signoff run signoff/kourou_rsd.toml --release` gave SIGNOFF
+PASS on a build of everything from a clean checkout, with the project's own checks passing
+(run record *Release 1.0* in `runs/`). The layout is the one whose clock tree is built from
+its sinks (run record *Clock tree designed from its sinks*).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+The measured figures are those of the release run, from a clean checkout of the release commit.
+
+| Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
-| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | whole sign-off, bench `test=workload` |
-| codeword retries per codeblock | at least 2 | 2 | whole sign-off, bench `test=workload` |
-| correction latency, every lane | at most 10 cycles | 8 on all four lanes | whole sign-off, bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | whole sign-off, size |
-| setup slack, every mode and corner | at least 0 ns | +1.148 ns (`func`, slow) | whole sign-off, slack |
-| hold slack, every mode and corner | at least 0 ns | +0.079 ns (`func`, fast) | whole sign-off, slack |
-| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | whole sign-off, electrical |
-| clock-pin slew, typical corner | at most 150 ps | 124 ps | whole sign-off, clocks |
-| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 0.68 to 0.87 ns | `make clock-tree` |
-| DRC, LVS, antennas | clean | clean | whole sign-off, drc, lvs, antenna |
-| static IR drop | within 3% | 0.045% (0.54 mV) | whole sign-off, ir |
-| supply current density | within the LEF's DC limits | at most 0.125 of the limit (Metal1) | `make current-density` |
-| power on the workload run | reported | 34.3 mW | whole sign-off, power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 64.1% final | `make utilization` |
-| outline | 1.4:1 | die 1,711.20 x 1,220.94 um | whole sign-off, placement |
-| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | whole sign-off, coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | whole sign-off, mutants |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | whole sign-off, rtl |
+| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | bench `test=workload` |
+| codeword retries per codeblock | at least 2 | 2 | bench `test=workload` |
+| correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | slack |
+| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | electrical |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns | 0.219 ns (0.243 ns by sign-off's skew) | `make clock-tree` |
+| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 1.13 to 1.20 ns | `make clock-tree` |
+| DRC, LVS, antennas | clean | clean | drc, lvs, antenna |
+| static IR drop | within 3% | 0.036% (0.44 mV) | ir |
+| supply current density | within the LEF's DC limits | see the release record | `make current-density` |
+| power on the workload run | reported | 32.5 mW | power |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, see the release record for the final | `make utilization` |
+| die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | goals, placement |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | mutants |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | rtl |
+| hand-off views against a clean build | equal | equal | rebuilt |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | `make check-model` |
 | control outputs known after reset | none unknown | none unknown | `make four-state` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
-the whole sign-off run are kept in `runs/signoff.csv`, which the sign-off's record check
-compares with each later run.
+the release run are kept in `runs/signoff.csv`, which the sign-off's record check compares with
+each later run.
+
+## Release 1.0
+
+The release commit is named in the run record *Release 1.0*, which gives the release run and its
+figures against `runs/signoff.csv`. The hand-off views are built by `make views` into
+`build/views/`, and the text views are committed under `views/`:
+
+| View | File | Committed |
+| --- | --- | --- |
+| layout | `kourou_rsd.gds` | no |
+| abstract, with pin antenna areas | `kourou_rsd.lef` | yes |
+| netlist | `kourou_rsd.v` | no |
+| timing, slow and fast corner | `kourou_rsd_slow_1p08V_125C.lib`, `kourou_rsd_fast_1p32V_m40C.lib` | yes |
+| parasitics, slow and fast corner | `kourou_rsd_slow_1p08V_125C.spef`, `kourou_rsd_fast_1p32V_m40C.spef` | no |
+| constraints, `func` and `shift` | `kourou_rsd_func.sdc`, `kourou_rsd_shift.sdc` | yes |
+
+Sign-off's rebuilt check compares the committed views with those of the build. How to use them
+at the top level is in *Kourou-RSD integration notes*. Nothing stands in `signoff/pending`. What is open
+is listed below under known weaknesses.
 
 ## RTL freeze
 
 The RTL in `rtl/` is frozen at commit 1204f3f, the last commit that changed it. Its whole
-sign-off run is recorded in `runs/2026-12-23-signoff.rst`. A later change to `rtl/` needs a
+sign-off run is recorded in *Sign-off of the frozen RTL*. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, named in its commit message, and a new
 whole sign-off run.
 
@@ -89,12 +111,17 @@ its case on which it must fail:
 | --- | --- |
 | `four-state` | no control output unknown after reset (Icarus) |
 | `scan-shift`, `scan-shift-test` | every scan chain of the final netlist shifts its pattern through (Verilator and Icarus) |
-| `clock-tree`, `clock-tree-test` | insertion delay, skew and slew of the register and SRAM branches, SRAM lead |
+| `clock-tree`, `clock-tree-test` | insertion delay, spread (at most 0.35 ns) and slew by branch, SRAM lead |
 | `utilization`, `utilization-test` | (cells + macros) over the core less the keep-out |
 | `check-chains`, floorplan check | keep-out, pin sides, macro faces, chains and lockup latch on the routed design |
 | `current-density`, `current-density-test` | supply wires and vias against the LEF's DC current limits, from the IR check's tables |
+| `sram-window`, `sram-window-test` | SRAM clock lead window from the kit's Liberty tables and the measured paths |
+| `fanout-registers`, `fanout-registers-test` | registers with more than 20 loads, their placed slack and copies |
+| `check-model`, `check-model-test` | each Liberty model against flat timing of the routed block, 20 ps per port |
+| `lef-antenna-test` | pin antenna areas of the abstract, read back from the LEF |
 
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies the
+release bars. `make proofs` runs the SymbiYosys proofs behind two mutant survivors, outside CI.
 
 ## Layout of the repository
 
@@ -108,6 +135,8 @@ its case on which it must fail:
 | `tests/unit/` | unit benches of the RTL |
 | `tests/scan_shift/` | harness of the scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `views/` | committed hand-off views (LEF, Liberty, SDC), written by `make views` |
+| `tests/formal/` | proofs behind two mutant survivors |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -115,7 +144,7 @@ its case on which it must fail:
 
 ## Open items and known weaknesses
 
-The items that are not met are listed in `signoff/pending`. Beyond those, these are known weaknesses of the checks as run:
+Nothing stands in `signoff/pending`. These are known weaknesses of the checks as run:
 
 - The rtl check proves all but 116 of 14,910 compare points (coefficient loads of the Chien
   lanes). Those rest on 20,000 random cycles.
@@ -124,11 +153,16 @@ The items that are not met are listed in `signoff/pending`. Beyond those, these 
   is static, fed over the TopMetal1 pins.
 - The crossings check judges structure only and searches the `func` mode only. Gray coding,
   pulse widths and data stability are left to the bench.
-- Three mutants survive. They are argued equivalent in `runs/2026-12-23-mutants.rst`. The
-  kill of mutant 10 depends on the phase between the clocks.
+- Three mutants survive. Survivors 93 and 107 rest on k-induction proofs of single modules
+  (`make proofs`) under assumptions read from the RTL, and survivor 20 on an argument alone
+  (*Surviving mutants of the bench*).
 - The scan shift simulation has no delays, so the lockup latch and shift hold rest on timing
-  sign-off alone.
-- The register clock skew is 0.79 ns at the slow corner (sign-off's figure), from the delay
-  chains that balance the gated branches and `reg_clk` against the main tree.
+  sign-off alone. Capture mode is not a signed-off mode.
 - The bench is two-state (Verilator), so X is seen only by the four-state check and gatesim.
-- The R2 hazard of the review table is reached only narrowly in the stress run.
+  The directed cases for the review's row 2 and for mutant 10 were run on the RTL only.
+- The Liberty models hold one delay per arc: output hold is judged with the fast model and
+  output setup with the slow one. Resets and the scan ports in `func` are not compared with
+  flat timing, since the block bounds them by `set_max_delay`.
+- The ECO does its repair in one round, and its own fanout count includes antenna diodes.
+- The SRAM window's fast-corner bounds are carried to the slow lead by a ratio measured on the
+  layout, not derived.
