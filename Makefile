@@ -352,3 +352,10 @@ lef-antenna-test: views
 	@grep -F -f tests/cases/lef_antenna_bad/expected.txt build/lef_antenna_bad.log || \
 	  { echo "lef-antenna-test: FAIL the step did not name the open pin"; exit 1; }
 	@echo "lef-antenna-test: PASS"
+
+# Release bars on the signed-off build
+# The command records figures only in a run of its own, so the release run
+# follows make signoff SIGNOFF_FLAGS=--record.
+.PHONY: release
+release: views
+	$(SIGNOFF) run signoff/$(TOP).toml --release --out build/signoff/release

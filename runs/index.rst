@@ -165,4 +165,28 @@ the frozen RTL and the placement of 479a5b3, and their figures are sign-off's.
      - 0
      - 854,325
 
-The layout picture of the second is ``kourou_rsd_closure.png``.
+The layout picture of the second is ``kourou_rsd_closure.png``. Its build from a clean checkout
+of 65cc088 was signed off with the release bars, recorded in *Release 1.0*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 9 9 9 9 9 9
+
+   * - Run
+     - Flow commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - release 1.0, clean checkout
+     - 65cc088
+     - whole sign-off with record, release run, SIGNOFF PASS
+     - +1.224
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 854,325

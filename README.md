@@ -34,9 +34,9 @@ The measured figures are those of the release run, from a clean checkout of the 
 | SRAM clock lead, slow corner | 0.63 to 3.58 ns | 1.13 to 1.20 ns | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | drc, lvs, antenna |
 | static IR drop | within 3% | 0.036% (0.44 mV) | ir |
-| supply current density | within the LEF's DC limits | see the release record | `make current-density` |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | `make current-density` |
 | power on the workload run | reported | 32.5 mW | power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, see the release record for the final | `make utilization` |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | goals, placement |
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | mutants |
@@ -51,8 +51,11 @@ each later run.
 
 ## Release 1.0
 
-The release commit is named in the run record *Release 1.0*, which gives the release run and its
-figures against `runs/signoff.csv`. The hand-off views are built by `make views` into
+Release 1.0 was built and signed off from a clean checkout of commit 65cc088. The release
+commit is the one that adds its record, `runs/signoff.csv` and the run record *Release 1.0*,
+which gives the release run and its figures against the earlier record. The commits between
+change only documents, run records and the Makefile's `release` target. The repository keeps
+no tags. The hand-off views are built by `make views` into
 `build/views/`, and the text views are committed under `views/`:
 
 | View | File | Committed |
@@ -120,8 +123,8 @@ its case on which it must fail:
 | `check-model`, `check-model-test` | each Liberty model against flat timing of the routed block, 20 ps per port |
 | `lef-antenna-test` | pin antenna areas of the abstract, read back from the LEF |
 
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `--release` applies the
-release bars. `make proofs` runs the SymbiYosys proofs behind two mutant survivors, outside CI.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make release` then applies
+the release bars in a run of its own, since the command does not record in a release run. `make proofs` runs the SymbiYosys proofs behind two mutant survivors, outside CI.
 
 ## Layout of the repository
 
@@ -165,4 +168,7 @@ Nothing stands in `signoff/pending`. These are known weaknesses of the checks as
   flat timing, since the block bounds them by `set_max_delay`.
 - The ECO does its repair in one round, and its own fanout count includes antenna diodes.
 - The SRAM window's fast-corner bounds are carried to the slow lead by a ratio measured on the
-  layout, not derived.
+  layout, and its data figures are measured paths. `make clock-tree` holds the lead to the
+  window derived on the layout before the clock tree was rebuilt (0.63 to 3.58 ns). On the
+  released layout `make sram-window` derives 0.825 to 3.989 ns. The released leads, 1.13 to
+  1.20 ns, lie within both.
