@@ -359,3 +359,26 @@ lef-antenna-test: views
 .PHONY: release
 release: views
 	$(SIGNOFF) run signoff/$(TOP).toml --release --out build/signoff/release
+
+# Release 1.1 ECO sources
+# The frozen RTL, bench and model are copied under build/eco/src and patched
+# there, so that the 1.0 sources stay as they were released.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*/*.py))
+
+.PHONY: eco-sources eco-model-test
+$(ECO)/src/inputs.sha256: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO)/src/patched.txt: $(ECO)/src/inputs.sha256
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model
+	cp -r rtl tb model $(ECO)/src/
+	rm -rf $(ECO)/src/model/__pycache__ $(ECO)/src/model/*/__pycache__
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -d $(ECO)/src -p1 --no-backup-if-mismatch -s < $$patch; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-sources: $(ECO)/src/patched.txt
+
+eco-model-test: eco-sources
+	python3 $(ECO)/src/model/run_tests.py

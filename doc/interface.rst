@@ -8,6 +8,11 @@ asynchronous) and carries configuration, status and counters. Wherever two reque
 on one address or resource, the outcome is given under Requests that meet. The decoding rules,
 the effects of each reset and the clocking are given in *Kourou-RSD specification*.
 
+This document describes release 1.1. Release 1.1 adds one register, FAILED_BLOCKS at 0x2C,
+read through the same counter crossing as the other counters. Ports, other addresses,
+acknowledge timing and stream behaviour are those of release 1.0, in which 0x2C is an unused
+address that reads 0 and is acknowledged as a local access.
+
 
 Ports
 =====
@@ -307,6 +312,11 @@ Register map
      - LANE_LATENCY
      - RO
      - Bits [8l+7:8l], the largest correction latency of lane l.
+   * - 0x2C
+     - FAILED_BLOCKS
+     - RO
+     - Blocks that left DECODE with at least one codeword flagged failed, short blocks
+       included. Added in release 1.1. In release 1.0 this address is unused and reads 0.
 
 .. list-table:: CONFIG fields
    :header-rows: 1
@@ -351,10 +361,14 @@ later erasure sets are empty, and only round 1 decodes.
 Counters
 --------
 
-The six counters are 32 bits wide, wrap at 2\ :sup:`32`, live in the core domain and are
+The seven counters are 32 bits wide, wrap at 2\ :sup:`32`, live in the core domain and are
 cleared by the core reset. All counts of one block are added in the same ``clk`` cycle, when
 the block leaves DECODE. LENGTH_ERRORS is the exception. It counts a short block when it closes
 and a long block when its tail's TLAST is transferred.
+
+FAILED_BLOCKS counts a block once however many of its codewords failed, so it gives the
+number of delivered blocks whose TUSER flags are not all 0. A short block counts, because all
+its flags are set. FAILED_CODEWORDS counts each failed codeword instead.
 
 A codeword that fails round 1 and succeeds later counts once in CORRECTED_CODEWORDS when it
 changed a byte. RETRIES counts attempts only. A codeword settled by the skip rule or the
@@ -416,6 +430,9 @@ Requests that meet
    * - Counter read as the counter counts
      - Returns the value in the capture cycle, before the count added at its end. Two counters
        read one after the other can fall on either side of a block's update.
+   * - FAILED_BLOCKS read as a block with failed codewords leaves DECODE (release 1.1)
+     - As for every counter: the value in the capture cycle. FAILED_BLOCKS, BLOCKS and
+       FAILED_CODEWORDS of one block are added at the same edge.
    * - Counter read while the core is in reset
      - Held with ``reg_ack`` low until the register port sees the core out of reset. It then
        completes and returns the value after the reset, which is 0 unless a block has been
