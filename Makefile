@@ -382,3 +382,65 @@ eco-sources: $(ECO)/src/patched.txt
 
 eco-model-test: eco-sources
 	python3 $(ECO)/src/model/run_tests.py
+
+# Release 1.1 functional ECO on the 1.0 final database
+ECO_RTL_FILES = $(addprefix $(ECO)/src/,$(RTL_FILES))
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,512x32 64x64 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: eco eco-synth eco-diff eco-logic eco-views
+
+# Synthesis of the patched RTL, by the frozen synthesis script
+$(ECO)/synth/inputs.sha256: $(ECO)/src/patched.txt FORCE
+	$(call stamp,$(ECO_RTL_FILES) flow/synth.tcl flow/abc.script)
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth/inputs.sha256
+	$(call run_stage,eco_synth,env SYNTH_DIR=$(ECO)/synth RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+# Registers with a new next state and the gates they need
+$(ECO)/diff/inputs.sha256: $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v flow/eco_diff.py)
+
+$(ECO)/diff/patch.tcl: $(ECO)/diff/inputs.sha256
+	$(call run_stage,eco_diff,python3 flow/eco_diff.py $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v \
+	  --liberty $(ECO_LIBERTY) --out $@ --summary $(ECO)/diff/summary.json)
+
+eco-diff: $(ECO)/diff/patch.tcl
+
+# Cones copied into the released layout, placed, clocked, stitched and routed
+$(ECO)/logic/inputs.sha256: $(FINAL_DIR)/$(TOP).odb $(ECO)/diff/patch.tcl FORCE
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(ECO)/diff/patch.tcl flow/kit.tcl flow/eco_logic.tcl)
+
+$(ECO)/logic/$(TOP).odb: $(ECO)/logic/inputs.sha256
+	$(call run_stage,eco_logic,env ECO_START=$(FINAL_DIR)/$(TOP).odb ECO_PATCH=$(ECO)/diff/patch.tcl \
+	  ECO_LOGIC_DIR=$(ECO)/logic $(OPENROAD) -exit -no_init flow/eco_logic.tcl)
+
+eco-logic: $(ECO)/logic/$(TOP).odb
+
+# Final database and GDS, by the frozen finish script
+$(ECO)/final/inputs.sha256: $(ECO)/logic/$(TOP).odb FORCE
+	$(call stamp,$(ECO)/logic/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
+
+$(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha256
+	$(call run_stage,eco_finish,env ECO_DIR=$(ECO)/logic FINAL_DIR=$(ECO)/final $(OPENROAD) -exit -no_init flow/finish.tcl)
+
+eco: $(ECO)/final/$(TOP).odb
+
+# Hand-off views of release 1.1, by the frozen views script
+$(ECO)/views/inputs.sha256: $(ECO)/final/$(TOP).odb FORCE
+	$(call stamp,$(ECO)/final/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc)
+
+ECO_VIEW = env FINAL_DIR=$(ECO)/final VIEWS_DIR=$(ECO)/views
+$(ECO)/views/$(TOP).lef: $(ECO)/views/inputs.sha256
+	$(call run_stage,views_abstract,$(ECO_VIEW) VIEW=abstract $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_antenna,$(OPENROAD) -python -exit scripts/lef_antenna.py $(ECO)/final/$(TOP).odb $(ECO)/views/$(TOP).lef --unread 'reg_wdata[31:16]' --report $(ECO)/views/antenna.csv)
+	$(call run_stage,views_slow,$(ECO_VIEW) VIEW=slow $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_fast,$(ECO_VIEW) VIEW=fast $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_slow_model,$(ECO_VIEW) VIEW=slow_model $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_fast_model,$(ECO_VIEW) VIEW=fast_model $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_func,$(ECO_VIEW) VIEW=func $(OPENROAD) -exit -no_init flow/views.tcl)
+	$(call run_stage,views_shift,$(ECO_VIEW) VIEW=shift $(OPENROAD) -exit -no_init flow/views.tcl)
+
+eco-views: $(ECO)/views/$(TOP).lef

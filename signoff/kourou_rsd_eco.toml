@@ -85,3 +85,291 @@ reason = "the counter value is held in clk from before the acknowledge toggles u
 
 [power]
 workload = "test=workload"
+
+# start of the ECO
+# The released layout is the start, and every start cell keeps its place.
+# The ECO sweeps the gates that the changed registers no longer read, so those
+# removals are listed.
+[frozen]
+start = "build/flow/final/kourou_rsd.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+# the swept gates, repeaters and diodes, as build/eco/logic/changes.txt lists them
+except = [
+  "_62440_",
+  "_62377_",
+  "_62370_",
+  "_62363_",
+  "_62356_",
+  "_62351_",
+  "_62346_",
+  "_62341_",
+  "_62334_",
+  "_62327_",
+  "_62321_",
+  "_62433_",
+  "_62314_",
+  "_62305_",
+  "_62300_",
+  "_62295_",
+  "_62290_",
+  "_62283_",
+  "_62275_",
+  "_62268_",
+  "_62259_",
+  "_62243_",
+  "_62426_",
+  "_62233_",
+  "_83420_",
+  "_62420_",
+  "_62413_",
+  "_62406_",
+  "_62401_",
+  "_62396_",
+  "_62391_",
+  "_62385_",
+  "_83289_",
+  "_61609_",
+  "_61606_",
+  "_61602_",
+  "_61594_",
+  "_61589_",
+  "_61583_",
+  "_61581_",
+  "_61578_",
+  "_61641_",
+  "_61571_",
+  "_61569_",
+  "_61566_",
+  "_61564_",
+  "_61561_",
+  "_61556_",
+  "_61553_",
+  "_61635_",
+  "_61505_",
+  "_83458_",
+  "_61632_",
+  "_61628_",
+  "_61624_",
+  "_61621_",
+  "_61618_",
+  "_61615_",
+  "_61612_",
+  "_41752_",
+  "_80325_",
+  "_62439_",
+  "_62376_",
+  "_62375_",
+  "_62367_",
+  "_62369_",
+  "_62364_",
+  "_62362_",
+  "_62355_",
+  "_62350_",
+  "_62345_",
+  "_62340_",
+  "_62332_",
+  "_62333_",
+  "_62328_",
+  "_62326_",
+  "_62320_",
+  "_62432_",
+  "_62313_",
+  "_62304_",
+  "_62299_",
+  "_62294_",
+  "_62289_",
+  "_62282_",
+  "_62274_",
+  "_62267_",
+  "_62251_",
+  "_62258_",
+  "_62244_",
+  "_62242_",
+  "place10961",
+  "_62425_",
+  "_62228_",
+  "_83419_",
+  "_62418_",
+  "_62419_",
+  "_62414_",
+  "_62412_",
+  "wire19311",
+  "wire19312",
+  "wire19313",
+  "wire19333",
+  "_62384_",
+  "_61608_",
+  "_61605_",
+  "_61601_",
+  "_61593_",
+  "_61588_",
+  "_61582_",
+  "_61580_",
+  "_61577_",
+  "_61640_",
+  "_61638_",
+  "_61570_",
+  "_61568_",
+  "_61565_",
+  "_61563_",
+  "_61560_",
+  "_61555_",
+  "_61552_",
+  "_61634_",
+  "_61504_",
+  "_83457_",
+  "_61631_",
+  "_61627_",
+  "_61623_",
+  "_61620_",
+  "_61617_",
+  "_61614_",
+  "_61611_",
+  "_41751_",
+  "_80323_",
+  "_80324_",
+  "_62438_",
+  "_62374_",
+  "_62366_",
+  "_62368_",
+  "_62361_",
+  "_62353_",
+  "_62354_",
+  "_62352_",
+  "_62348_",
+  "_62347_",
+  "_62343_",
+  "_62342_",
+  "_62338_",
+  "_62337_",
+  "_62331_",
+  "_62323_",
+  "_62324_",
+  "_62322_",
+  "_62325_",
+  "_62319_",
+  "wire19309",
+  "_62312_",
+  "_62302_",
+  "_62303_",
+  "_62301_",
+  "_62297_",
+  "_62298_",
+  "_62296_",
+  "_62292_",
+  "_62293_",
+  "_62291_",
+  "_62288_",
+  "_62281_",
+  "_62273_",
+  "_62266_",
+  "_62250_",
+  "_62257_",
+  "_62239_",
+  "_62241_",
+  "_62236_",
+  "_62423_",
+  "_62422_",
+  "_62220_",
+  "_62212_",
+  "_83417_",
+  "_83416_",
+  "_62417_",
+  "wire19310",
+  "_62405_",
+  "_62400_",
+  "_62395_",
+  "wire19334",
+  "_62383_",
+  "place9823",
+  "place9824",
+  "place9826",
+  "_61636_",
+  "_62435_",
+  "_62437_",
+  "_62434_",
+  "_62371_",
+  "_62373_",
+  "_62365_",
+  "_62358_",
+  "_62359_",
+  "_62357_",
+  "_62360_",
+  "_62335_",
+  "_62336_",
+  "_62329_",
+  "_62330_",
+  "_62316_",
+  "_62315_",
+  "_62318_",
+  "_62431_",
+  "_62309_",
+  "_62310_",
+  "_62311_",
+  "_62285_",
+  "_62286_",
+  "_62284_",
+  "_62287_",
+  "_62277_",
+  "_62279_",
+  "_62276_",
+  "_62280_",
+  "_62270_",
+  "_62271_",
+  "_62269_",
+  "_62272_",
+  "_62263_",
+  "_62264_",
+  "_62262_",
+  "_62265_",
+  "_62249_",
+  "load_slew19762",
+  "_62421_",
+  "_62415_",
+  "_62416_",
+  "_62411_",
+  "_62403_",
+  "_62404_",
+  "_62402_",
+  "_62398_",
+  "_62399_",
+  "_62397_",
+  "_62393_",
+  "_62394_",
+  "_62392_",
+  "_62390_",
+  "_62380_",
+  "_62381_",
+  "_62436_",
+  "_62372_",
+  "_62428_",
+  "_62429_",
+  "_62427_",
+  "_62430_",
+  "_62306_",
+  "_62308_",
+  "place10965",
+  "_62278_",
+  "_62408_",
+  "_62407_",
+  "_62410_",
+  "_62387_",
+  "_62388_",
+  "_62386_",
+  "_62389_",
+  "_62379_",
+  "place10456"
+]
+reason = "the changed registers no longer read these cells, and the ECO removes the gates that drive nothing after the rewiring"
+
+# goals of the ECO, set from the synthesis difference before the first ECO run
+# The difference of the two synthesized netlists asks for 341 copied gates and
+# 32 new registers, 373 cells. The layout may add at most twice that, which
+# leaves room for load buffers, clock leaves and antenna diodes.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 746
