@@ -362,7 +362,9 @@ release: views
 
 # Release 1.1 ECO sources
 # The frozen RTL, bench and model are copied under build/eco/src and patched
-# there, so that the 1.0 sources stay as they were released.
+# there, so that the 1.0 sources stay as they were released. The copy links
+# the repository's tests, because the model's tests compare the committed
+# scenario files with a fresh generation.
 ECO := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*/*.py))
@@ -372,8 +374,9 @@ $(ECO)/src/inputs.sha256: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
 
 $(ECO)/src/patched.txt: $(ECO)/src/inputs.sha256
-	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb $(ECO)/src/model $(ECO)/src/tests
 	cp -r rtl tb model $(ECO)/src/
+	ln -s $(CURDIR)/tests $(ECO)/src/tests
 	rm -rf $(ECO)/src/model/__pycache__ $(ECO)/src/model/*/__pycache__
 	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -d $(ECO)/src -p1 --no-backup-if-mismatch -s < $$patch; done
 	printf '%s\n' $(ECO_PATCHES) > $@
