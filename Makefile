@@ -198,7 +198,12 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: model-test four-state function ci-flow early
+# Function of release 1.1 on the patched copy
+.PHONY: eco-function
+eco-function: eco-sources
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/eco_function
+
+ci: model-test four-state function eco-function ci-flow early
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
