@@ -71,6 +71,23 @@ Sign-off's rebuilt check compares the committed views with those of the build. H
 at the top level is in *Kourou-RSD integration notes*. Nothing stands in `signoff/pending`. What is open
 is listed below under known weaknesses.
 
+## Release 1.1 in progress
+
+Release 1.1 adds the FAILED_BLOCKS counter at 0x2C (*Kourou-RSD interface*, Register map) as a
+functional ECO on the 1.0 final database. The RTL and model changes are patches in `eco/`, which
+`make eco-sources` applies to a copy under `build/eco/src`. `make eco` synthesizes the patched RTL
+with the frozen synthesis script, finds the changed registers (`flow/eco_diff.py`), copies their
+cones into the 1.0 layout, hangs the new flops on the clock tree, stitches them into the scan
+chains and reroutes the touched nets (`flow/eco_logic.tcl`), and writes the final database and GDS
+under `build/eco/final`. Its sign-off configuration is `signoff/kourou_rsd_eco.toml`, with the same
+locked limits, a `[frozen]` table on the 1.0 final database and goals on moved and added cells.
+
+Release 1.1 is not signed off. The first ECO run is recorded in *First functional ECO for release
+1.1*: 373 cells predicted, 531 added, 264 swept, none moved, 0 routing violations, 21.7 minutes
+from the 1.0 database to the ECO's GDS. Only lock, design, bench and frozen of the ECO
+configuration have passed. The whole ECO sign-off, the directed bench case, mutants and coverage
+under the ECO configuration, the own checks on the ECO database and the 1.1 views are still open.
+
 ## RTL freeze
 
 The RTL in `rtl/` is frozen at commit 1204f3f, the last commit that changed it. Its whole
