@@ -190,3 +190,6 @@ of 65cc088 was signed off with the release bars, recorded in *Release 1.0*.
      - 0
      - 0
      - 854,325
+
+The release 1.1 bench, on the RTL with FAILED_BLOCKS, is recorded in *Release 1.1 bench:
+FAILED_BLOCKS*. It changed no figure.
