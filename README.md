@@ -85,8 +85,10 @@ locked limits, a `[frozen]` table on the 1.0 final database and goals on moved a
 Release 1.1 is not signed off. The first ECO run is recorded in *First functional ECO for release
 1.1*: 373 cells predicted, 531 added, 264 swept, none moved, 0 routing violations, 21.7 minutes
 from the 1.0 database to the ECO's GDS. Only lock, design, bench and frozen of the ECO
-configuration have passed. The whole ECO sign-off, the directed bench case, mutants and coverage
-under the ECO configuration, the own checks on the ECO database and the 1.1 views are still open.
+configuration have passed on the ECO database. The bench patch (`eco/tb.patch`) adds the directed
+FAILED_BLOCKS case to the registers run. On the patched RTL it passes all 12 runs, with coverage of
+99.1% of lines and 98.9% of branches and mutants 29 of 30 and 18 of 20 (*Release 1.1 bench*). The
+whole ECO sign-off, the own checks on the ECO database and the 1.1 views are still open.
 
 ## RTL freeze
 
