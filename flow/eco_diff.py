@@ -10,9 +10,10 @@ unchanged logic too, so structure alone can't tell which registers changed.
 
 A gate of the new netlist is reused from the old one where an old gate has
 the same structure, or the same values on every pattern while being neither
-almost always 0 nor almost always 1; only the rest is copied. The final
-netlist is proved equal to the new one by sign-off, which also covers a
-reuse that the random patterns got wrong.
+almost always 0 nor almost always 1 and SAT proves the two equal; only the
+rest is copied. A pin of a changed register keeps its net where the
+structure is the same or SAT proves the value unchanged. The final netlist is
+proved equal to the new one by sign-off's equiv.
 """
 
 import argparse
@@ -31,6 +32,9 @@ BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 # Inputs that may be swapped, by cell family
 COMMUTATIVE = re.compile(r"^sg13g2_(and|nand|or|nor|xor|xnor)\d_\d+$")
+# Other cells may swap the numbered pins of one letter (A1 and A2 of an
+# a21oi), but not a multiplexer, whose A0 and A1 are the two data inputs
+ORDERED = re.compile(r"^sg13g2_mux\d_\d+$")
 PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
 # Least count of ones, and of zeros, for a match by value
@@ -83,9 +87,9 @@ def write_cones(netlist, path, module_name, prefix, sources, outputs):
     """Write the logic between the cut points as a combinational module.
 
     Registers, macros and clock gates are cut: their outputs become inputs
-    named after the instance and pin, and the inputs of the compared
-    registers become outputs. Only ports and those names are shared by the
-    two modules, so the proof matches nothing else.
+    named after the instance and pin, and each compared net, named by a cell
+    and pin in outputs, becomes an output. Only ports and those names are
+    shared by the two modules, so the proof matches nothing else.
     """
     def net(bit):
         if bit in ("0", "1"):
@@ -113,20 +117,22 @@ def write_cones(netlist, path, module_name, prefix, sources, outputs):
                     wires.add(name_of_net)
                 pins.append(f".{pin}({name_of_net})")
         cells.append(f"  {cell['type']} {prefix}_cell_{number} ({', '.join(pins)});")
-    lines = [f"module {module_name} ({', '.join(list(sources.values()) + list(outputs.values()))});"]
+    lines = [f"module {module_name} ({', '.join(list(sources.values()) + list(outputs))});"]
     lines += [f"  input {name};" for name in sources.values()]
-    lines += [f"  output {name};" for name in outputs.values()]
+    lines += [f"  output {name};" for name in outputs]
     lines += [f"  wire {wire};" for wire in sorted(wires)]
     lines += cells
-    for (register, pin), name in outputs.items():
-        lines.append(f"  assign {name} = {net(netlist.cells[register]['connections'][pin][0])};")
+    for name, (cell, pin) in outputs.items():
+        lines.append(f"  assign {name} = {net(netlist.cells[cell]['connections'][pin][0])};")
     lines.append("endmodule")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-def prove_registers(old, new, candidates, liberty, scratch):
-    """Return the candidates whose next state the SAT proof can't show unchanged."""
+def prove_equal(old, new, pairs, liberty, scratch):
+    """Prove nets of the two netlists equal, each pair named by an old and a new
+    (cell, pin). Return the pairs that SAT shows different and those that it
+    leaves undecided."""
     sources = {}
     for netlist in (old, new):
         for bit, source in netlist.driver.items():
@@ -135,12 +141,12 @@ def prove_registers(old, new, candidates, liberty, scratch):
             elif SEQUENTIAL.match(netlist.cells[source[1]]["type"]):
                 sources.setdefault(("cell", source[1], source[2]), None)
     sources = {key: f"source_{index}" for index, key in enumerate(sorted(sources, key=str))}
-    outputs = {}
-    for register in sorted(candidates):
-        for pin, _ in new.inputs(register):
-            outputs[(register, pin)] = f"compare_{len(outputs)}"
-    write_cones(old, os.path.join(scratch, "gold.v"), "gold", "old", sources, outputs)
-    write_cones(new, os.path.join(scratch, "gate.v"), "gate", "new", sources, outputs)
+    pairs = sorted(pairs)
+    outputs = {pair: f"compare_{index}" for index, pair in enumerate(pairs)}
+    write_cones(old, os.path.join(scratch, "gold.v"), "gold", "old", sources,
+                {name: pair[0] for pair, name in outputs.items()})
+    write_cones(new, os.path.join(scratch, "gate.v"), "gate", "new", sources,
+                {name: pair[1] for pair, name in outputs.items()})
     # Join both cones in one miter, one output for each compared pin
     ports = list(sources.values()) + [f"differs_{index}" for index in range(len(outputs))]
     miter = [f"module miter ({', '.join(ports)});"]
@@ -166,7 +172,7 @@ def prove_registers(old, new, candidates, liberty, scratch):
     # Sweep the miter with SAT
     # An output that fraiging turns into constant 0 is proved equal. The
     # conflict limit keeps a hard cone from stalling the run; such an output
-    # stays unproved and its register is handled as changed.
+    # stays unproved.
     subprocess.run(["yosys-abc", "-q", f"read_aiger {scratch}/miter.aig; strash; fraig -C 5000; "
                     f"write_aiger {scratch}/proved.aig"], check=True, stdout=subprocess.DEVNULL)
     order = {}
@@ -182,11 +188,22 @@ def prove_registers(old, new, candidates, liberty, scratch):
             handle.readline()
         literals = [int(handle.readline()) for _ in range(output_count)]
     names = {f"differs_{index}": key for index, key in enumerate(outputs)}
-    unproven = set()
-    for index, literal in enumerate(literals):
-        if literal != 0:
-            unproven.add(names[order[index]][0])
-    return sorted(unproven)
+    left = [index for index, literal in enumerate(literals) if literal != 0]
+
+    # Decide each output that the sweep left, on its own cone
+    # SATISFIABLE is a pattern on which the two nets differ; UNDECIDED means
+    # the conflict limit was reached.
+    script = "".join(f"read_aiger {scratch}/proved.aig; strash; cone -O {index}; strash; dsat -C 20000; "
+                     for index in left)
+    verdicts = []
+    if left:
+        run = subprocess.run(["yosys-abc", "-q", script], check=True, capture_output=True, text=True)
+        verdicts = re.findall(r"^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)\b", run.stdout, re.M)
+    if len(verdicts) != len(left):
+        sys.exit(f"eco_diff: ERROR {len(verdicts)} SAT verdicts for {len(left)} outputs")
+    different = {names[order[index]] for index, verdict in zip(left, verdicts) if verdict == "SATISFIABLE"}
+    undecided = {names[order[index]] for index, verdict in zip(left, verdicts) if verdict == "UNDECIDED"}
+    return different, undecided
 
 
 def family(cell_type):
@@ -302,6 +319,8 @@ class Netlist:
         signatures = [(pin, self.signature_of[net]) for pin, net in pins]
         if COMMUTATIVE.match(cell_type):
             operands = tuple(sorted(signature for _, signature in signatures))
+        elif ORDERED.match(cell_type):
+            operands = tuple(signatures)
         else:
             groups = {}
             for pin, signature in signatures:
@@ -387,9 +406,14 @@ def main():
     log(f"{len(changed)} registers differ on random patterns, {len(candidates)} differ in structure alone")
 
     # Prove the registers that differ in structure alone
+    pairs = {((name, pin), (name, pin)) for name in candidates for pin, _ in new.inputs(name)}
     with tempfile.TemporaryDirectory() as scratch:
-        unproven = prove_registers(old, new, set(candidates), args.liberty, scratch)
-    log(f"{len(candidates) - len(unproven)} of them proved unchanged, {len(unproven)} not")
+        different, undecided = prove_equal(old, new, pairs, args.liberty, scratch)
+    unproven = sorted({pair[0][0] for pair in different | undecided})
+    different_pins = {pair[0] for pair in different}
+    log(f"{len(candidates) - len(unproven)} of them proved unchanged, "
+        f"{len({pin[0] for pin in different_pins})} shown changed by SAT, "
+        f"{len({pair[0][0] for pair in undecided})} undecided")
     changed = sorted(changed + unproven)
     changed_ports = []
     for label, (direction, bit) in new.port_bits.items():
@@ -402,8 +426,13 @@ def main():
     log(f"{len(added)} registers added, {len(changed)} registers with a new next state")
 
     # Collect the gates to copy behind each changed or added register
+    # A match by value rests on the patterns, so each one that the copy uses
+    # is proved by SAT; a net whose match is not proved is copied instead,
+    # and the cones are collected again until every match used is proved.
     copied = {}
-    references = {}
+    tentative = {}
+    refused = set()
+    proved = set()
 
     def reference(bit):
         """Describe a net of the new netlist by what the layout must connect."""
@@ -415,7 +444,11 @@ def main():
             return ["port", key[1]]
         if key[0] == "register":
             return ["pin", key[1], key[2]]
-        found = available.get(signature_id) or by_value.get(new.value(bit))
+        found = available.get(signature_id)
+        if not found and bit not in refused:
+            found = by_value.get(new.value(bit))
+            if found and bit not in proved:
+                tentative[bit] = found
         if found:
             cell, pin = found
             if TIE.match(old.cells[cell]["type"]):
@@ -430,24 +463,71 @@ def main():
         pending.append(source[1])
         return ["new", source[1], source[2]]
 
-    targets = {}
-    for name in changed + added:
-        pending = []
-        targets[name] = {}
-        for pin, bit in new.inputs(name):
-            # Keep a pin whose value no pattern changed
-            if name in old.cells and old.value(old.cells[name]["connections"][pin][0]) == new.value(bit):
-                targets[name][pin] = ["keep"]
-            else:
-                targets[name][pin] = reference(bit)
-        while pending:
-            cell = pending.pop()
-            if cell in copied:
-                continue
-            copied[cell] = None
-            copied[cell] = {pin: reference(bit) for pin, bit in new.inputs(cell)}
+    # Pins that keep their connection
+    # A pin of the same structure in both netlists keeps its connection. So
+    # does a pin whose values no pattern changed, where SAT proves it unchanged.
+    # A register that differs on random patterns changed somewhere, so such a
+    # pin is copied unless proved: a change that needs a rare input, such as
+    # one register address, can escape every pattern. A pin that SAT showed
+    # different above is copied. A pin that SAT left undecided keeps its net:
+    # no pattern changed it, and sign-off's equiv judges the result.
+    def same_value(name, pin, bit):
+        return name in old.cells and old.value(old.cells[name]["connections"][pin][0]) == new.value(bit)
+
+    def same_structure(name, pin, bit):
+        return (old.resolve(old.signature_of[old.cells[name]["connections"][pin][0]], key_of)
+                == new.resolve(new.signature_of[bit], key_of))
+
+    random_changed = set(changed) - set(unproven)
+    to_prove = {((name, pin), (name, pin)) for name in random_changed for pin, bit in new.inputs(name)
+                if same_value(name, pin, bit) and not same_structure(name, pin, bit)}
+    not_kept = set()
+    if to_prove:
+        with tempfile.TemporaryDirectory() as scratch:
+            not_kept = {pair[0] for pair in set().union(*prove_equal(old, new, to_prove, args.liberty, scratch))}
+    log(f"{len(to_prove)} pins of changed registers equal on random patterns, "
+        f"{len(to_prove) - len(not_kept)} proved unchanged, {len(not_kept)} copied")
+    not_kept |= different_pins
+
+    for round_number in range(1, 11):
+        kept_on_patterns = 0
+        kept_names = set()
+        copied = {}
+        tentative = {}
+        targets = {}
+        for name in changed + added:
+            pending = []
+            targets[name] = {}
+            for pin, bit in new.inputs(name):
+                if same_value(name, pin, bit) and (name, pin) not in not_kept:
+                    targets[name][pin] = ["keep"]
+                    if name in unproven and not same_structure(name, pin, bit):
+                        kept_on_patterns += 1
+                        kept_names.add(name)
+                else:
+                    targets[name][pin] = reference(bit)
+            while pending:
+                cell = pending.pop()
+                if cell in copied:
+                    continue
+                copied[cell] = None
+                copied[cell] = {pin: reference(bit) for pin, bit in new.inputs(cell)}
+        if not tentative:
+            break
+        matches = {(found, new.driver[bit][1:3]): bit for bit, found in tentative.items()}
+        with tempfile.TemporaryDirectory() as scratch:
+            unproved = set().union(*prove_equal(old, new, set(matches), args.liberty, scratch))
+        refused |= {matches[pair] for pair in unproved}
+        proved |= {bit for pair, bit in matches.items() if pair not in unproved}
+        log(f"round {round_number}: {len(matches)} matches by value, {len(matches) - len(unproved)} proved, "
+            f"{len(unproved)} copied instead")
+    else:
+        sys.exit("eco_diff: ERROR matches by value still unproved after 10 rounds")
+    log(f"{len(proved)} matches by value proved, {len(refused)} refused")
 
     # Write the patch
+    log(f"{kept_on_patterns} pins of {len(kept_names)} undecided registers kept on random patterns alone: "
+        + " ".join(sorted(kept_names)[:4]) + (" ..." if len(kept_names) > 4 else ""))
     log(f"{len(copied)} gates to copy, {len(added)} registers to add")
     with open(args.out, "w") as handle:
         handle.write(f"# Written by flow/eco_diff.py from {args.old} and {args.new}\n")
@@ -471,6 +551,12 @@ def main():
         "registers_changed": len(changed),
         "gates_copied": len(copied),
         "cells_predicted": len(copied) + len(added),
+        "pins_proved_kept": len(to_prove) - len(not_kept),
+        "pins_copied_unproved": len(not_kept),
+        "pins_kept_on_patterns": kept_on_patterns,
+        "registers_kept_on_patterns": sorted(kept_names),
+        "value_matches_proved": len(proved),
+        "value_matches_refused": len(refused),
         "changed": changed,
         "added": added,
     }
