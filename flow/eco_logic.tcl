@@ -10,6 +10,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source $::env(ECO_PATCH)
+
+# Timing views for the repair of the new logic
+# The tree is built, so the constraints propagate the clocks, as in the
+# electrical repair of the 1.0 flow, with the same cells kept out of repair.
+set ::clock_tree_built 1
+tee -variable sdc_log {read_sdc constraints/func.sdc}
+require {![regexp {WARNING|ERROR} $sdc_log]} "constraints/func.sdc does not read cleanly"
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_buf_16 sg13g2_inv_16}
 set report [open $out/changes.txt w]
 
 # Leave the router's records of the start layout in place
@@ -91,16 +99,27 @@ proc net_xy {net} {
 }
 
 # Pick the copy of a value that lies nearest a place and can take a load
-# Where every copy already drives eight loads, a new buffer beside the
-# nearest copy takes the load.
+# A load with no copy that has room within 100 um joins the value's branch: a
+# new buffer fed from the nearest copy with room, which the repair below
+# buffers further as its loads need. Only where no copy has room at all is a
+# full net split.
 set max_fanout 8
 set added_buffers 0
+set branches {}
 proc pick_net {root xy} {
   set best NULL
   set best_distance {}
   set nearest NULL
   set nearest_distance {}
-  foreach net [buffer_tree $root] {
+  # An input port drives its buffer alone. Where a hold delay stands between
+  # a port and its buffer, the copies after the delay carry the value too.
+  set tree [buffer_tree $root]
+  if {[driver_of $root] eq "NULL" && [llength $tree] == 1} {
+    set tree [buffer_tree $root {^sg13g2_(buf_\d+|dlygate\w+)$}]
+  }
+  foreach net $tree {
+    # and an output port's net is left to the port
+    if {[driver_of $net] eq "NULL" || [llength [$net getBTerms]] > 0} continue
     set gap [distance [net_xy $net] $xy]
     if {$nearest eq "NULL" || $gap < $nearest_distance} {
       set nearest $net
@@ -111,19 +130,49 @@ proc pick_net {root xy} {
       set best_distance $gap
     }
   }
-  if {$best ne "NULL" && $best_distance < 150 * $::dbu} { return $best }
-  require {$nearest ne "NULL"} "no copy of [$root getName] to connect"
-  return [split_net $nearest $xy]
+  if {$best ne "NULL" && $best_distance < 100 * $::dbu} { return $best }
+  if {[dict exists $::branches $root]} { return [dict get $::branches $root] }
+  if {$best ne "NULL"} {
+    set feed $best
+  } elseif {$nearest ne "NULL"} {
+    set feed [split_net $nearest $xy]
+  } else {
+    # the value has no copy but an output port's net, which feeds the branch
+    require {[driver_of $root] ne "NULL"} "no copy of [$root getName] to connect"
+    set feed $root
+  }
+  set branch [add_buffer $feed $xy "branch of [$root getName]"]
+  dict set ::branches $root $branch
+  return $branch
+}
+
+# Add a repeater cell at a place, fed by a net, and return its output net
+# A cell NAME_N drives the net NAME_net_N.
+proc add_repeater {master name net xy} {
+  global block db
+  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+  set output [odb::dbNet_create $block [regsub {_(\d+)$} $name {_net_\1}]]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  lassign $xy x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# Add a buffer at a place, fed by a net, and return its output net
+proc add_buffer {net xy why} {
+  global added_buffers report
+  set branch [add_repeater sg13g2_buf_2 eco_buffer_$added_buffers $net $xy]
+  puts $report "added eco_buffer_$added_buffers sg13g2_buf_2, $why"
+  incr added_buffers
+  return $branch
 }
 
 # Move half the loads of a full net to a new buffer
 # The half nearest the new load moves, and the buffer stands among them, so
 # that later loads nearby find room on the new branch.
 proc split_net {net xy} {
-  global block db added_buffers report
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_buffer_$added_buffers]
-  set branch [odb::dbNet_create $block eco_buffer_net_$added_buffers]
-  incr added_buffers
   set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   set loads [lsort -command [list apply {{xy a b} {
     expr {[distance [iterm_xy $a] $xy] - [distance [iterm_xy $b] $xy]}
@@ -135,16 +184,14 @@ proc split_net {net xy} {
     lassign [iterm_xy $iterm] load_x load_y
     incr x $load_x
     incr y $load_y
+  }
+  set x [expr {([lindex $xy 0] + $x) / ([llength $moved] + 1)}]
+  set y [expr {([lindex $xy 1] + $y) / ([llength $moved] + 1)}]
+  set branch [add_buffer $net [list $x $y] "splits [$net getName]"]
+  foreach iterm $moved {
     $iterm disconnect
     $iterm connect $branch
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  set x [expr {([lindex $xy 0] + $x) / ([llength $moved] + 1)}]
-  set y [expr {([lindex $xy 1] + $y) / ([llength $moved] + 1)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $report "added [$buffer getName] sg13g2_buf_2 splits [$net getName]"
   return $branch
 }
 
@@ -243,12 +290,28 @@ foreach register $eco_registers {
   require {$inst ne "NULL"} "the start layout has no register $name"
   dict set changed_pins $inst $connections
 }
+# A value with several copies (a reset, an enable) pulls a cell only towards
+# the copy nearest it in each round, and not towards its source.
 set anchors {}
 set neighbours {}
+set copy_places {}
 dict for {inst connections} $new_cells {
   dict for {pin reference} $connections {
     switch [lindex $reference 0] {
-      pin - port { dict lappend anchors $inst [net_xy [root_of $reference]] }
+      pin - port {
+        set root [root_of $reference]
+        set driver [driver_of $root]
+        if {$driver ne "NULL" && [dict exists $new_cells [$driver getInst]]} {
+          # a new register, which moves with the rest
+          dict lappend neighbours $inst [$driver getInst]
+          dict lappend neighbours [$driver getInst] $inst
+          continue
+        }
+        if {![dict exists $copy_places $root]} {
+          dict set copy_places $root [lmap net [buffer_tree $root] { net_xy $net }]
+        }
+        dict lappend anchors $inst [dict get $copy_places $root]
+      }
       new {
         set driver [[lindex [[root_of $reference] getITerms] 0] getInst]
         dict lappend neighbours $inst $driver
@@ -259,28 +322,41 @@ dict for {inst connections} $new_cells {
 }
 dict for {inst connections} $changed_pins {
   dict for {pin reference} $connections {
-    if {[lindex $reference 0] eq "new"} {
-      dict lappend anchors [[lindex [[root_of $reference] getITerms] 0] getInst] [inst_xy $inst]
+    if {[lindex $reference 0] ni {new pin}} continue
+    set driver [driver_of [root_of $reference]]
+    if {$driver ne "NULL" && [dict exists $new_cells [$driver getInst]]} {
+      dict lappend anchors [$driver getInst] [list [inst_xy $inst]]
     }
   }
+}
+proc nearest_place {places xy} {
+  set best [lindex $places 0]
+  foreach place $places {
+    if {[distance $place $xy] < [distance $best $xy]} { set best $place }
+  }
+  return $best
 }
 set x 0
 set y 0
 set count 0
-dict for {inst points} $anchors {
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+dict for {inst choices} $anchors {
+  foreach places $choices {
+    if {[llength $places] != 1} continue
+    incr x [lindex $places 0 0]
+    incr y [lindex $places 0 1]
     incr count
   }
 }
-require {$count > 0} "the new cells connect to nothing in the start layout"
+require {$count > 0} "the new cells connect to no single-copy value of the start layout"
 set place {}
 dict for {inst connections} $new_cells { dict set place $inst [list [expr {$x / $count}] [expr {$y / $count}]] }
 for {set round 0} {$round < 60} {incr round} {
   set next {}
   dict for {inst connections} $new_cells {
-    set points [expr {[dict exists $anchors $inst] ? [dict get $anchors $inst] : {}}]
+    set points {}
+    if {[dict exists $anchors $inst]} {
+      foreach places [dict get $anchors $inst] { lappend points [nearest_place $places [dict get $place $inst]] }
+    }
     if {[dict exists $neighbours $inst]} {
       foreach neighbour [dict get $neighbours $inst] { lappend points [dict get $place $neighbour] }
     }
@@ -452,15 +528,9 @@ dict for {inst connections} $new_cells {
       }
     }
     require {$parent ne "NULL"} "no clock net above the leaves has room for a new leaf near [$inst getName]"
-    set copy [odb::dbInst_create $block [$sibling getMaster] eco_clock_leaf_$added_leaves]
-    set best [odb::dbNet_create $block eco_clock_leaf_net_$added_leaves]
+    set best [add_repeater [[$sibling getMaster] getName] eco_clock_leaf_$added_leaves $parent $xy]
     $best setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $best
-    lassign $xy x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    puts $report "added [$copy getName] [[$sibling getMaster] getName] on [$parent getName], as [$sibling getName]"
+    puts $report "added eco_clock_leaf_$added_leaves [[$sibling getMaster] getName] on [$parent getName], as [$sibling getName]"
     incr added_leaves
   }
   [$inst findITerm CLK] connect $best
@@ -540,7 +610,10 @@ dict for {inst connections} $new_cells {
     set moved [[$driver getInst] findITerm A]
   }
   set chain [dict get $chain_of $best]
-  [$inst findITerm SCD] connect [pick_net $source [inst_xy $inst]]
+  # The new flop reads the chain flop's own output net, which loses the
+  # moved pin and so keeps its load; a copy further down could be the net
+  # that the new flop itself drives once the pin has moved, closing a loop.
+  [$inst findITerm SCD] connect $source
   set scan_net [[$inst findITerm Q] getNet]
   $moved disconnect
   $moved connect $scan_net
@@ -554,18 +627,111 @@ dict for {chain count} $chain_added {
   puts "eco: chain $chain holds [expr {[dict get $chain_length $chain] + $count}] flops, $count new"
 }
 
-# Legalize the clock leaves and ties
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] || [dict exists $new_cells $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+# Legalize the cells that the ECO added, with every start cell locked
+proc legalize_new {} {
+  global block start_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Report slack and the electrical limits on placement estimates
+proc report_repair {stage} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set counts {}
+    foreach kind {max_slew max_capacitance max_fanout} {
+      tee -variable violators [list report_check_types -$kind -violators -scenes $corner]
+      lappend counts $kind [regexp -all -line {\(VIOLATED\)\s*$} $violators]
+    }
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns, pins over %s" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] $counts]
+  }
+}
+
+# Net of the start layout whose pins are as they were
+proc is_start_net {net} {
+  global start_nets
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} { return 0 }
+  set pins [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+  expr {[dict get $start_nets $name] eq $pins}
+}
+
+# Give back the start master of any start cell that the resizer changed
+# The start cells keep their masters, so that the ECO resizes nothing of the
+# released layout.
+proc undo_resizes {} {
+  global block db start_cells
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set master [lindex [dict get $start_cells $name] 2]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      incr undone
+    }
+  }
+  puts "eco: $undone resized start cells given back their masters"
+}
+
+# Repair the new logic
+# The copied cones come from synthesis without the buffering and sizing that
+# the 1.0 flow gave the rest, so their high-fanout nets and long wires are
+# repaired here. Every start net is marked dont_touch, and so is every start
+# cell that has no pin on a net that the ECO changed, so the resizer buffers
+# and sizes the ECO's own logic alone; a start cell on a changed net (a
+# register whose input was rewired, a scan follower) stays free so that its
+# net can be buffered, and any resize of it is undone. The test controls are
+# freed for the electrical repair, as in the 1.0 placement, because scan_en
+# reaches every new flop; with scan_en held at 1 the hold repair also sees the
+# new shift paths.
+legalize_new
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[is_start_net $net]} {
+    $net setDoNotTouch 1
+  } else {
+    foreach iterm [$net getITerms] { dict set touched [[$iterm getInst] getName] 1 }
+  }
+}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  if {[dict exists $touched $name]} {
+    incr free
+  } else {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: $free start cells on changed nets left free for the repair"
+report_repair "before repair"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+undo_resizes
+legalize_new
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_passes 10
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+undo_resizes
+legalize_new
+report_repair "after repair"
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 global_connect
 
 # Check that no start cell moved
@@ -612,24 +778,33 @@ tee -variable placement_log {check_placement -verbose}
 require {![regexp {ERROR|WARNING} $placement_log]} "check_placement reports problems"
 
 # Report what changed against the start
+# Fill cells are counted apart: the filler numbers them along each row, so a
+# row that takes a new cell renames the fill after it.
 set added 0
 set removed 0
 set resized 0
+set fill_before 0
+set fill_after 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
+  if {[string match FILLER_* $name]} {
+    incr fill_after
+  } elseif {![dict exists $start_cells $name]} {
+    puts $report "new $name [[$inst getMaster] getName]"
     incr added
   } elseif {[lindex [dict get $start_cells $name] 2] ne [[$inst getMaster] getName]} {
     incr resized
   }
 }
 dict for {name place} $start_cells {
-  if {[$block findInst $name] eq "NULL"} {
+  if {[string match FILLER_* $name]} {
+    incr fill_before
+  } elseif {[$block findInst $name] eq "NULL"} {
     incr removed
-    if {[string match FILLER_* $name]} { puts $report "removed $name fill" }
   }
 }
 puts "eco: against the start, $added cells added, $removed removed, $resized resized, $rerouted nets rerouted"
+puts "eco: fill cells $fill_before before and $fill_after after"
 close $report
 
 write_db $out/$top.odb
