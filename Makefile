@@ -203,7 +203,7 @@ function:
 eco-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
-ci: model-test four-state function eco-function ci-flow early
+ci: model-test four-state function eco-function eco-except-test ci-flow early
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
@@ -216,10 +216,19 @@ FORCE:
 four-state:
 	scripts/four_state.sh
 
+# Own checks of a routed block
+# They read the database in OWN_FINAL, the views in OWN_VIEWS and the
+# sign-off reports in OWN_SIGNOFF, and write under OWN_OUT. The defaults are
+# the 1.0 build; eco-checks sets them to the release 1.1 ECO.
+OWN_FINAL ?= $(FINAL_DIR)
+OWN_VIEWS ?= $(VIEWS_DIR)
+OWN_SIGNOFF ?= build/signoff/full
+OWN_OUT ?= build
+
 # Clock arrivals at the register and SRAM clock pins
-.PHONY: clock-tree clock-tree-test utilization utilization-test
-clock-tree: $(FINAL_DIR)/$(TOP).odb
-	python3 scripts/clock_tree.py $(FINAL_DIR)/$(TOP).odb --out build/clock_tree --openroad $(OPENROAD) --max-skew 0.35
+.PHONY: clock-tree clock-tree-test utilization utilization-test final-floorplan
+clock-tree: $(OWN_FINAL)/$(TOP).odb
+	python3 scripts/clock_tree.py $(OWN_FINAL)/$(TOP).odb --out $(OWN_OUT)/clock_tree --openroad $(OPENROAD) --max-skew 0.35
 
 # Show that the measurement rejects an SRAM clock pin left open
 clock-tree-test: $(CTS_DIR)/$(TOP).odb
@@ -233,8 +242,12 @@ clock-tree-test: $(CTS_DIR)/$(TOP).odb
 	@echo "clock-tree-test: PASS"
 
 # Utilization over the core less the keep-out
-utilization: $(FINAL_DIR)/$(TOP).odb
-	$(OPENROAD) -python -exit scripts/utilization.py $(FINAL_DIR)/$(TOP).odb --max 0.70 --csv build/utilization.csv
+utilization: $(OWN_FINAL)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/utilization.py $(OWN_FINAL)/$(TOP).odb --max 0.70 --csv $(OWN_OUT)/utilization.csv
+
+# Floorplan, keep-out and chain checks of the routed block
+final-floorplan: $(OWN_FINAL)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(OWN_FINAL)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
 
 # Show that the utilization check rejects an overfull layout
 utilization-test:
@@ -249,8 +262,8 @@ utilization-test:
 # Current density of the supply grid against the LEF's DC limits
 # It reads the current tables of the sign-off's ir check.
 .PHONY: current-density current-density-test
-current-density: $(FINAL_DIR)/$(TOP).odb
-	$(OPENROAD) -threads 1 -python -exit scripts/current_density.py build/signoff/full/ir $(FINAL_DIR)/$(TOP).odb --out build/current_density
+current-density: $(OWN_FINAL)/$(TOP).odb
+	$(OPENROAD) -threads 1 -python -exit scripts/current_density.py $(OWN_SIGNOFF)/ir $(OWN_FINAL)/$(TOP).odb --out $(OWN_OUT)/current_density
 
 # Show that the check rejects an impossible current and a stray segment
 current-density-test:
@@ -265,42 +278,44 @@ current-density-test:
 
 # Scan shift simulation of the final netlist
 .PHONY: scan-shift scan-shift-test
-scan-shift: $(FINAL_DIR)/$(TOP).odb
-	scripts/scan_shift.sh $(FINAL_DIR)/$(TOP).v
+scan-shift: $(OWN_FINAL)/$(TOP).odb
+	scripts/scan_shift.sh $(OWN_FINAL)/$(TOP).v --out $(OWN_OUT)/scan_shift
 
 # Show that the simulation rejects a chain with one scan input rewired
-scan-shift-test: $(FINAL_DIR)/$(TOP).odb
-	@mkdir -p build/scan_shift
+scan-shift-test: $(OWN_FINAL)/$(TOP).odb
+	@mkdir -p $(OWN_OUT)/scan_shift
 	@echo "scan-shift-test: a rewired scan input must fail the check"
-	@if scripts/scan_shift.sh $(FINAL_DIR)/$(TOP).v --bad > build/scan_shift/bad.log 2>&1; then \
+	@if scripts/scan_shift.sh $(OWN_FINAL)/$(TOP).v --bad --out $(OWN_OUT)/scan_shift > $(OWN_OUT)/scan_shift/bad.log 2>&1; then \
 	  echo "scan-shift-test: FAIL the broken netlist passed"; exit 1; fi
-	@while read -r line; do grep -qF "$$line" build/scan_shift/bad.log || \
+	@while read -r line; do grep -qF "$$line" $(OWN_OUT)/scan_shift/bad.log || \
 	  { echo "scan-shift-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/scan_shift_bad/expected.txt
 	@echo "scan-shift-test: PASS"
 
 # Whole sign-off of the routed block, with the project's own checks
 .PHONY: signoff
+# It signs off the 1.0 build, then builds the release 1.1 ECO on it and signs
+# that off (eco-signoff).
 signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test \
-  fanout-registers fanout-registers-test check-model check-model-test lef-antenna-test
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FINAL_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
+  fanout-registers fanout-registers-test check-model check-model-test lef-antenna-test final-floorplan
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) current-density current-density-test sram-window sram-window-test
+	$(MAKE) eco-signoff
 
 # SRAM clock lead window from Liberty and the final layout
 .PHONY: sram-window sram-window-test
-SRAM_WINDOW_SPEF := build/signoff/full/parasitics/slow_1p08V_125C.spef build/signoff/full/parasitics/fast_1p32V_m40C.spef
-sram-window: $(FINAL_DIR)/$(TOP).odb
-	python3 scripts/sram_window.py $(FINAL_DIR)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out build/sram_window --openroad $(OPENROAD)
+SRAM_WINDOW_SPEF = $(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+sram-window: $(OWN_FINAL)/$(TOP).odb
+	python3 scripts/sram_window.py $(OWN_FINAL)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out $(OWN_OUT)/sram_window --openroad $(OPENROAD)
 
 # Show that the derivation rejects a view without the DIN hold check
-sram-window-test: $(FINAL_DIR)/$(TOP).odb
-	@mkdir -p build
+sram-window-test: $(OWN_FINAL)/$(TOP).odb
+	@mkdir -p $(OWN_OUT)
 	@echo "sram-window-test: a view without DIN hold must fail the derivation"
-	@python3 tests/cases/sram_window_bad/drop_hold.py build/sram_window_bad_lib
-	@if python3 scripts/sram_window.py $(FINAL_DIR)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out build/sram_window_bad --openroad $(OPENROAD) \
-	  --liberty build/sram_window_bad_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib > build/sram_window_bad.log 2>&1; then \
+	@python3 tests/cases/sram_window_bad/drop_hold.py $(OWN_OUT)/sram_window_bad_lib
+	@if python3 scripts/sram_window.py $(OWN_FINAL)/$(TOP).odb --spef $(SRAM_WINDOW_SPEF) --out $(OWN_OUT)/sram_window_bad --openroad $(OPENROAD) \
+	  --liberty $(OWN_OUT)/sram_window_bad_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib > $(OWN_OUT)/sram_window_bad.log 2>&1; then \
 	  echo "sram-window-test: FAIL the view without hold passed"; exit 1; fi
-	@grep -F -f tests/cases/sram_window_bad/expected.txt build/sram_window_bad.log || \
+	@grep -F -f tests/cases/sram_window_bad/expected.txt $(OWN_OUT)/sram_window_bad.log || \
 	  { echo "sram-window-test: FAIL the derivation did not name the missing table"; exit 1; }
 	@echo "sram-window-test: PASS"
 
@@ -327,34 +342,34 @@ proofs:
 
 # Liberty models against flat timing of the routed block, 20 ps per port group and port
 .PHONY: check-model check-model-test lef-antenna-test
-MODEL_CHECK = python3 scripts/check_model.py --views $(VIEWS_DIR) --design $(FINAL_DIR)/$(TOP).odb \
+MODEL_CHECK = python3 scripts/check_model.py --views $(OWN_VIEWS) --design $(OWN_FINAL)/$(TOP).odb \
   --unread 'reg_wdata[31:16]' --openroad $(OPENROAD) --sta $(STA)
-check-model: views
-	$(MODEL_CHECK) --out build/check_model
+check-model: $(OWN_VIEWS)/$(TOP).lef
+	$(MODEL_CHECK) --out $(OWN_OUT)/check_model
 
 # Show that the check rejects a model with one raised setup arc
-check-model-test: views
-	@mkdir -p build
+check-model-test: $(OWN_VIEWS)/$(TOP).lef
+	@mkdir -p $(OWN_OUT)
 	@echo "check-model-test: a raised setup arc of s_axis_tvalid must fail the check"
-	@$(MODEL_CHECK) --out build/check_model_clean > build/check_model_clean.log 2>&1 || true
-	@grep -q "^group " build/check_model_clean.log || { echo "check-model-test: FAIL the clean check did not run"; exit 1; }
-	@if $(MODEL_CHECK) --out build/check_model_bad --edit slow tests/cases/model_bad/change_arc.py > build/check_model_bad.log 2>&1; then \
+	@$(MODEL_CHECK) --out $(OWN_OUT)/check_model_clean > $(OWN_OUT)/check_model_clean.log 2>&1 || true
+	@grep -q "^group " $(OWN_OUT)/check_model_clean.log || { echo "check-model-test: FAIL the clean check did not run"; exit 1; }
+	@if $(MODEL_CHECK) --out $(OWN_OUT)/check_model_bad --edit slow tests/cases/model_bad/change_arc.py > $(OWN_OUT)/check_model_bad.log 2>&1; then \
 	  echo "check-model-test: FAIL the changed model passed"; exit 1; fi
-	@while read -r line; do grep -qF "$$line" build/check_model_bad.log || \
+	@while read -r line; do grep -qF "$$line" $(OWN_OUT)/check_model_bad.log || \
 	  { echo "check-model-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/model_bad/expected.txt
 	@grep -F "check_model: FAIL" tests/cases/model_bad/expected.txt | while read -r line; do \
-	  if grep -qF "$$line" build/check_model_clean.log; then echo "check-model-test: FAIL the clean model also reports: $$line"; exit 1; fi; done
+	  if grep -qF "$$line" $(OWN_OUT)/check_model_clean.log; then echo "check-model-test: FAIL the clean model also reports: $$line"; exit 1; fi; done
 	@echo "check-model-test: PASS"
 
 # Show that the antenna step rejects an input pin that reaches no cell
-lef-antenna-test: views
-	@mkdir -p build/lef_antenna_bad
+lef-antenna-test: $(OWN_VIEWS)/$(TOP).lef
+	@mkdir -p $(OWN_OUT)/lef_antenna_bad
 	@echo "lef-antenna-test: an input pin without a cell must fail the antenna step"
-	@grep -v 'ANTENNA\|^# Antenna' $(VIEWS_DIR)/$(TOP).lef > build/lef_antenna_bad/$(TOP).lef
-	@if $(OPENROAD) -python -exit scripts/lef_antenna.py $(FINAL_DIR)/$(TOP).odb build/lef_antenna_bad/$(TOP).lef \
-	  --unread 'reg_wdata[31:16]' --edit tests/cases/lef_antenna_bad/disconnect.py > build/lef_antenna_bad.log 2>&1; then \
+	@grep -v 'ANTENNA\|^# Antenna' $(OWN_VIEWS)/$(TOP).lef > $(OWN_OUT)/lef_antenna_bad/$(TOP).lef
+	@if $(OPENROAD) -python -exit scripts/lef_antenna.py $(OWN_FINAL)/$(TOP).odb $(OWN_OUT)/lef_antenna_bad/$(TOP).lef \
+	  --unread 'reg_wdata[31:16]' --edit tests/cases/lef_antenna_bad/disconnect.py > $(OWN_OUT)/lef_antenna_bad.log 2>&1; then \
 	  echo "lef-antenna-test: FAIL the open pin passed"; exit 1; fi
-	@grep -F -f tests/cases/lef_antenna_bad/expected.txt build/lef_antenna_bad.log || \
+	@grep -F -f tests/cases/lef_antenna_bad/expected.txt $(OWN_OUT)/lef_antenna_bad.log || \
 	  { echo "lef-antenna-test: FAIL the step did not name the open pin"; exit 1; }
 	@echo "lef-antenna-test: PASS"
 
@@ -452,3 +467,52 @@ $(ECO)/views/$(TOP).lef: $(ECO)/views/inputs.sha256
 	$(call run_stage,views_shift,$(ECO_VIEW) VIEW=shift $(OPENROAD) -exit -no_init flow/views.tcl)
 
 eco-views: $(ECO)/views/$(TOP).lef
+
+# Own checks of release 1.1, on the ECO database and views
+# The checks that read the 1.0 synthesis or placement alone (fanout-registers,
+# check-chains) and the tests on committed cases stay with the 1.0 build.
+ECO_OWN = OWN_FINAL=$(ECO)/final OWN_VIEWS=$(ECO)/views OWN_SIGNOFF=build/signoff/eco_full OWN_OUT=$(ECO)/checks
+
+# Cells that the ECO removed, against the [frozen] exceptions of its sign-off
+# eco-except rewrites the committed list after the ECO stage changed.
+.PHONY: eco-except eco-except-check eco-except-test
+eco-except: $(ECO)/logic/$(TOP).odb
+	python3 flow/eco_except.py $(ECO)/logic/changes.txt signoff/$(TOP)_eco.toml --write
+
+eco-except-check: $(ECO)/logic/$(TOP).odb
+	python3 flow/eco_except.py $(ECO)/logic/changes.txt signoff/$(TOP)_eco.toml
+
+# Show that the comparison rejects a list with one cell missing and one extra
+eco-except-test:
+	@mkdir -p $(ECO)
+	@echo "eco-except-test: a list that misses a removed cell must fail the comparison"
+	@if python3 flow/eco_except.py tests/cases/eco_except_bad/changes.txt tests/cases/eco_except_bad/config.toml > $(ECO)/eco_except_bad.log 2>&1; then \
+	  echo "eco-except-test: FAIL the wrong list passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(ECO)/eco_except_bad.log || \
+	  { echo "eco-except-test: FAIL the comparison did not report: $$line"; exit 1; }; done < tests/cases/eco_except_bad/expected.txt
+	@echo "eco-except-test: PASS"
+
+# Mutants of the changed modules alone, under the ECO configuration
+# The configuration is the committed one with eco/mutants_keep.toml appended.
+.PHONY: eco-mutants
+eco-mutants: eco-sources
+	cat signoff/$(TOP)_eco.toml eco/mutants_keep.toml > $(ECO)/$(TOP)_eco_mutants.toml
+	$(SIGNOFF) run $(ECO)/$(TOP)_eco_mutants.toml --only mutants --out build/signoff/eco_mutants
+
+# Picture of the final layout with the cells that the ECO added in red
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/$(TOP).odb
+	$(OPENROAD) -python -exit flow/eco_picture.py $(ECO)/final/$(TOP).odb $(ECO)/logic/changes.txt $(ECO)/final/$(TOP)_eco_cells.png
+
+.PHONY: eco-checks eco-signoff eco-release
+eco-checks: eco-views eco-except-check eco-except-test eco-picture
+	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
+
+# Whole sign-off of release 1.1 under its own configuration
+eco-signoff: eco-checks
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out build/signoff/eco_full $(SIGNOFF_FLAGS)
+	$(MAKE) current-density sram-window sram-window-test $(ECO_OWN)
+
+# Release bars of release 1.1, on the signed-off ECO build
+eco-release: eco-views
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --release --out build/signoff/eco_release
