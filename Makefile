@@ -504,8 +504,25 @@ eco-mutants: eco-sources
 eco-picture: $(ECO)/final/$(TOP).odb
 	$(OPENROAD) -python -exit flow/eco_picture.py $(ECO)/final/$(TOP).odb $(ECO)/logic/changes.txt $(ECO)/final/$(TOP)_eco_cells.png
 
+# Proof of the registers that the ECO keeps on random patterns alone
+# Sign-off's equiv leaves them undecided (signoff/pending); this proof of the
+# two synthesized netlists stands in for it.
+.PHONY: eco-prove eco-prove-test
+ECO_PROVE = python3 scripts/eco_prove.py $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v --liberty $(ECO_LIBERTY)
+eco-prove: $(ECO)/diff/patch.tcl
+	$(ECO_PROVE) --summary $(ECO)/diff/summary.json --out $(ECO)/prove
+
+# Show that the proof rejects a register whose next state the ECO changed
+eco-prove-test: $(ECO)/diff/patch.tcl
+	@echo "eco-prove-test: reg_rdata[0], which reads FAILED_BLOCKS in 1.1, must fail the proof"
+	@if $(ECO_PROVE) --registers 'reg_rdata[0]_reg' --out $(ECO)/prove_bad > $(ECO)/prove_bad.log 2>&1; then \
+	  echo "eco-prove-test: FAIL the changed register passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(ECO)/prove_bad.log || \
+	  { echo "eco-prove-test: FAIL the proof did not report: $$line"; exit 1; }; done < tests/cases/eco_prove_bad/expected.txt
+	@echo "eco-prove-test: PASS"
+
 .PHONY: eco-checks eco-signoff eco-release
-eco-checks: eco-views eco-except-check eco-except-test eco-picture
+eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
 
 # Whole sign-off of release 1.1 under its own configuration
