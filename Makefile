@@ -510,7 +510,7 @@ eco-picture: $(ECO)/final/$(TOP).odb
 .PHONY: eco-prove eco-prove-test
 ECO_PROVE = python3 scripts/eco_prove.py $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v --liberty $(ECO_LIBERTY)
 eco-prove: $(ECO)/diff/patch.tcl
-	$(ECO_PROVE) --summary $(ECO)/diff/summary.json --out $(ECO)/prove
+	$(ECO_PROVE) --summary $(ECO)/diff/summary.json --jobs 12 --out $(ECO)/prove
 
 # Show that the proof rejects a register whose next state the ECO changed
 eco-prove-test: $(ECO)/diff/patch.tcl

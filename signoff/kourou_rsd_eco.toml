@@ -86,6 +86,29 @@ reason = "the counter value is held in clk from before the acknowledge toggles u
 [power]
 workload = "test=workload"
 
+# hand-off views of release 1.1
+# make eco-views writes them from the ECO database; the committed copies are
+# under views/1.1, beside the 1.0 views.
+[[rebuilt]]
+committed = "views/1.1/kourou_rsd.lef"
+built = "build/eco/views/kourou_rsd.lef"
+
+[[rebuilt]]
+committed = "views/1.1/kourou_rsd_slow_1p08V_125C.lib"
+built = "build/eco/views/kourou_rsd_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/1.1/kourou_rsd_fast_1p32V_m40C.lib"
+built = "build/eco/views/kourou_rsd_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/1.1/kourou_rsd_func.sdc"
+built = "build/eco/views/kourou_rsd_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/kourou_rsd_shift.sdc"
+built = "build/eco/views/kourou_rsd_shift.sdc"
+
 # start of the ECO
 # The released layout is the start, and every start cell keeps its place.
 # The ECO sweeps the gates that the changed registers no longer read, so those
@@ -128,22 +151,28 @@ except = [
   "_62391_",
   "_62385_",
   "_83289_",
+  "_61644_",
   "_61609_",
   "_61606_",
   "_61602_",
+  "_61598_",
   "_61594_",
   "_61589_",
   "_61583_",
   "_61581_",
   "_61578_",
+  "_61576_",
   "_61641_",
+  "_61574_",
   "_61571_",
   "_61569_",
   "_61566_",
   "_61564_",
   "_61561_",
+  "_61558_",
   "_61556_",
   "_61553_",
+  "_61551_",
   "_61635_",
   "_61505_",
   "_83458_",
@@ -194,27 +223,37 @@ except = [
   "_62414_",
   "_62412_",
   "wire19311",
+  "place10960",
   "wire19312",
   "wire19313",
   "wire19333",
   "_62384_",
+  "_61643_",
+  "_61639_",
+  "_61642_",
   "_61608_",
   "_61605_",
   "_61601_",
+  "_61597_",
   "_61593_",
   "_61588_",
   "_61582_",
   "_61580_",
   "_61577_",
+  "_61575_",
   "_61640_",
   "_61638_",
+  "_61573_",
   "_61570_",
+  "place9827",
   "_61568_",
   "_61565_",
   "_61563_",
   "_61560_",
+  "_61557_",
   "_61555_",
   "_61552_",
+  "_61550_",
   "_61634_",
   "_61504_",
   "_83457_",
@@ -281,10 +320,16 @@ except = [
   "_62395_",
   "wire19334",
   "_62383_",
+  "_61637_",
   "place9823",
   "place9824",
+  "place9825",
   "place9826",
+  "place9822",
+  "_61548_",
   "_61636_",
+  "place9828",
+  "place9829",
   "_62435_",
   "_62437_",
   "_62434_",
@@ -323,7 +368,6 @@ except = [
   "_62262_",
   "_62265_",
   "_62249_",
-  "load_slew19762",
   "_62421_",
   "_62415_",
   "_62416_",
@@ -340,6 +384,8 @@ except = [
   "_62390_",
   "_62380_",
   "_62381_",
+  "_61497_",
+  "_61496_",
   "_62436_",
   "_62372_",
   "_62428_",
@@ -353,12 +399,20 @@ except = [
   "_62408_",
   "_62407_",
   "_62410_",
+  "place10452",
+  "place10964",
   "_62387_",
   "_62388_",
   "_62386_",
   "_62389_",
   "_62379_",
-  "place10456"
+  "_41750_",
+  "place10455",
+  "place10456",
+  "_41748_",
+  "_41746_",
+  "_41745_",
+  "_41744_"
 ]
 reason = "the changed registers no longer read these cells, and the ECO removes the gates that drive nothing after the rewiring"
 
