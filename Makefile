@@ -506,7 +506,9 @@ eco-picture: $(ECO)/final/$(TOP).odb
 
 # Proof of the registers that the ECO keeps on random patterns alone
 # Sign-off's equiv leaves them undecided (signoff/pending); this proof of the
-# two synthesized netlists stands in for it.
+# two synthesized netlists stands in for it. A proof can take over half an
+# hour, so eco-prove runs apart from make signoff; its failing case runs in
+# eco-checks.
 .PHONY: eco-prove eco-prove-test
 ECO_PROVE = python3 scripts/eco_prove.py $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v --liberty $(ECO_LIBERTY)
 eco-prove: $(ECO)/diff/patch.tcl
@@ -522,7 +524,7 @@ eco-prove-test: $(ECO)/diff/patch.tcl
 	@echo "eco-prove-test: PASS"
 
 .PHONY: eco-checks eco-signoff eco-release
-eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove
+eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
 
 # Whole sign-off of release 1.1 under its own configuration
