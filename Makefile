@@ -506,9 +506,8 @@ eco-picture: $(ECO)/final/$(TOP).odb
 
 # Proof of the registers that the ECO keeps on random patterns alone
 # Sign-off's equiv leaves them undecided (signoff/pending); this proof of the
-# two synthesized netlists stands in for it. A proof can take over half an
-# hour, so eco-prove runs apart from make signoff; its failing case runs in
-# eco-checks.
+# two synthesized netlists stands in for it. ABC's iprove took over half an
+# hour for one register; &cec proves all of them in about a minute.
 .PHONY: eco-prove eco-prove-test
 ECO_PROVE = python3 scripts/eco_prove.py $(SYNTH_DIR)/$(TOP).v $(ECO)/synth/$(TOP).v --liberty $(ECO_LIBERTY)
 eco-prove: $(ECO)/diff/patch.tcl
@@ -524,7 +523,7 @@ eco-prove-test: $(ECO)/diff/patch.tcl
 	@echo "eco-prove-test: PASS"
 
 .PHONY: eco-checks eco-signoff eco-release
-eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test
+eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
 
 # Whole sign-off of release 1.1 under its own configuration

@@ -7,7 +7,8 @@ sweep leaves undecided (the Chien lane value registers): their RTL is the
 same in both releases, and synthesis only restructured their logic.
 Sign-off's equiv, which compares the ECO's final netlist with the netlist of
 the patched RTL, leaves the same registers undecided. This check proves each
-one with a stronger engine (ABC's iprove) on its own cone of a miter of the
+one with a stronger engine (ABC's &cec, which sweeps the miter for internal
+equivalences before SAT) on its own cone of a miter of the
 two synthesized netlists, with the register and macro outputs and the ports
 as shared free inputs. Every input pin of every listed register is proved;
 one that differs, stays undecided or times out fails the check.
@@ -37,15 +38,15 @@ def stop(message):
 
 def prove_output(aig, index, timeout):
     """Decide one output of the miter: 'equal', 'different' or 'undecided'."""
-    script = f"read_aiger {aig}; strash; cone -O {index}; strash; iprove"
+    script = f"read_aiger {aig}; strash; cone -O {index}; strash; &get; &cec -m"
     try:
         run = subprocess.run(["yosys-abc", "-q", script], capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return "undecided (time-out)"
-    verdict = re.findall(r"^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)\b", run.stdout, re.M)
+    verdict = re.findall(r"Networks are (equivalent|NOT EQUIVALENT)", run.stdout)
     if run.returncode != 0 or len(verdict) != 1:
         return f"undecided (abc exit {run.returncode}, {len(verdict)} verdicts)"
-    return {"UNSATISFIABLE": "equal", "SATISFIABLE": "different"}.get(verdict[0], "undecided")
+    return "equal" if verdict[0] == "equivalent" else "different"
 
 
 def main():
