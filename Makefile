@@ -522,8 +522,13 @@ eco-prove-test: $(ECO)/diff/patch.tcl
 	  { echo "eco-prove-test: FAIL the proof did not report: $$line"; exit 1; }; done < tests/cases/eco_prove_bad/expected.txt
 	@echo "eco-prove-test: PASS"
 
+# Four-state check of the patched RTL
+.PHONY: eco-four-state
+eco-four-state: eco-sources
+	FOUR_STATE_DESIGN=eco/design.json FOUR_STATE_OUT=$(ECO)/checks/four_state scripts/four_state.sh
+
 .PHONY: eco-checks eco-signoff eco-release
-eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove
+eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove eco-four-state
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
 
 # Whole sign-off of release 1.1 under its own configuration

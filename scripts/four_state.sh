@@ -3,7 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+# FOUR_STATE_DESIGN names another design file (release 1.1's patched copy),
+# and FOUR_STATE_OUT another output folder.
+design=${FOUR_STATE_DESIGN:-design.json}
+out=${FOUR_STATE_OUT:-build/four_state}
 bench=tests/four_state/four_state_tb.sv
 case_file=tests/cases/smoke.hex
 
@@ -11,7 +14,7 @@ case_file=tests/cases/smoke.hex
 # --bad checks a copy of the RTL with the reset of m_axis_tvalid removed, and that run must fail.
 case "${1:-}" in
   "") ;;
-  --bad) out=build/four_state/bad ;;
+  --bad) out=$out/bad ;;
   *) echo "usage: $0 [--bad]"; echo "0 passed, 1 failed"; exit 2 ;;
 esac
 mkdir -p "$out"
@@ -28,9 +31,9 @@ for tool in iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# RTL in the order of design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in design.json"
+# RTL in the order of the design file
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in $design"
 
 # kit models of the SRAM macros and the clock gate cell
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
