@@ -77,6 +77,36 @@ with the scan chains stitched. Its ``scan_out`` is driven by the chains, while t
 low.
 
 
+Release 1.1 views
+-----------------
+
+Release 1.1 adds the FAILED_BLOCKS counter at 0x2C (*Kourou-RSD interface*, Register map and
+Counters) by a functional ECO on the 1.0 layout. No port, pin, outline, obstruction or other
+register changes, and every cell of the 1.0 layout that stays keeps its place. ``make
+eco-views`` writes the 1.1 views from the ECO's final database to ``build/eco/views/``, with the
+same file names as 1.0, and the text views are committed under ``views/1.1/``. The layout, the
+netlist and the parasitics of 1.1 are built with ``make eco`` and ``make eco-views``.
+
+What changed against the 1.0 views, by a comparison of the committed files:
+
+* LEF: nothing. The committed file is byte for byte that of 1.0, so the outline, pin shapes,
+  obstructions and pin antenna areas are unchanged.
+* Liberty: the register-port and reset arcs. The reset recovery arcs grow most, since the
+  new flops hang on the reset tree behind a new branch: the setup arc of ``rst_n`` goes from
+  2.262 to 3.110 ns at the slow corner (0.859 to 1.127 ns fast), and that of ``scan_mode``
+  from 2.383 to 3.255 ns (0.889 to 1.158 ns fast). The ``reg_addr`` setup arcs grow by up to
+  0.21 ns at the slow corner (1.454 to 1.658 ns on ``reg_addr[7]``), since the address now
+  also selects the new counter. In all, at the slow corner 60 of the 111 pins have an arc that
+  moved by more than 5 ps, 41 by more than 20 ps and 12 by more than 100 ps (the resets, the
+  scan enables and ``reg_addr``); at the fast corner 49, 13 and 6.
+* SDC: the budgets are the same. The ``-reference_pin`` of each port budget names another
+  register near the mean of the tree, since the new flops moved the mean.
+
+The clock insertion delays, power and IR figures in the sections below are those of 1.0. The
+1.1 figures are in the README's targets table. ``rst_n`` stays bounded by its ``set_max_delay``
+of one ``clk`` period, which the 1.1 layout meets.
+
+
 Placement and pins
 ==================
 

@@ -193,3 +193,76 @@ of 65cc088 was signed off with the release bars, recorded in *Release 1.0*.
 
 The release 1.1 bench, on the RTL with FAILED_BLOCKS, is recorded in *Release 1.1 bench:
 FAILED_BLOCKS*. It changed no figure.
+
+The release 1.1 ECO runs start from the 1.0 final database of the release build. The first is
+recorded in *First functional ECO for release 1.1*, the rest in *Release 1.1: the FAILED_BLOCKS
+ECO*. The working-tree runs used the ECO scripts as they stood before the commit named, and
+the first two were stopped before drc. Area is the sign-off's cell area of the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 9 9 9 9 9 9
+
+   * - Run
+     - ECO commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first ECO
+     - 7da531c
+     - lock, design, bench, frozen
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not judged
+   * - first ECO, whole sign-off
+     - 7da531c
+     - whole sign-off, stopped after lvs
+     - -5.317
+     - -104.5
+     - met
+     - 0
+     - not run
+     - not read
+   * - repair of the new logic
+     - before 14c953e
+     - whole sign-off, stopped after slack
+     - -1.624
+     - -9.62
+     - met
+     - 0
+     - not run
+     - not read
+   * - cells placed by the counter
+     - before ad20a90
+     - whole sign-off, equiv and rtl failed
+     - +1.223
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - not read
+   * - difference fixed
+     - before 14c953e
+     - whole sign-off, equiv open, chains broken
+     - +0.975
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 858,374
+   * - release 1.1, clean checkout
+     - a6e83c6
+     - whole sign-off with record, release run
+     - +1.002
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 858,378

@@ -15,3 +15,19 @@ kourou_rsd,setup_slack_ns,1.22367
 kourou_rsd,synth_cells,46523
 kourou_rsd,timed_endpoints,20465
 kourou_rsd,wire_length_um,2.87721e+06
+kourou_rsd_eco,bench_correction_latency,8
+kourou_rsd_eco,bench_cycles_per_codeblock,2040
+kourou_rsd_eco,bench_retries_per_codeblock,2
+kourou_rsd_eco,cell_area_um2,858378
+kourou_rsd_eco,core_area_um2,2.00095e+06
+kourou_rsd_eco,die_area_um2,2.08927e+06
+kourou_rsd_eco,excepted_endpoints,188
+kourou_rsd_eco,exceptions,12
+kourou_rsd_eco,hold_slack_ns,0.088246
+kourou_rsd_eco,max_delays_ns,8.695
+kourou_rsd_eco,period_ns,8.695
+kourou_rsd_eco,power_mw,32.6442
+kourou_rsd_eco,setup_slack_ns,1.00243
+kourou_rsd_eco,synth_cells,46574
+kourou_rsd_eco,timed_endpoints,20625
+kourou_rsd_eco,wire_length_um,2.91002e+06

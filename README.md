@@ -14,40 +14,47 @@ budget at depth 8 in the worst case.
 The block is released as 1.0: `signoff run signoff/kourou_rsd.toml --release` gave SIGNOFF
 PASS on a build of everything from a clean checkout, with the project's own checks passing
 (run record *Release 1.0* in `runs/`). The layout is the one whose clock tree is built from
-its sinks (run record *Clock tree designed from its sinks*).
+its sinks (run record *Clock tree designed from its sinks*). Release 1.1 adds the FAILED_BLOCKS
+counter by a functional ECO on that layout; its sign-off is open on one item (see Release 1.1).
 
 ## Targets and results
 
-The measured figures are those of the release run, from a clean checkout of the release commit.
+The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
+65cc088 (*Release 1.0*), and 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
+ECO*).
 
-| Target | Specification | Measured | Check |
-| --- | --- | --- | --- |
-| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | bench `test=workload` |
-| codeword retries per codeblock | at least 2 | 2 | bench `test=workload` |
-| correction latency, every lane | at most 10 cycles | 8 on all four lanes | bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | slack |
-| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns | 0.219 ns (0.243 ns by sign-off's skew) | `make clock-tree` |
-| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 1.13 to 1.20 ns | `make clock-tree` |
-| DRC, LVS, antennas | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | `make current-density` |
-| power on the workload run | reported | 32.5 mW | power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | `make utilization` |
-| die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | goals, placement |
-| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | mutants |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | rtl |
-| hand-off views against a clean build | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | `make check-model` |
-| control outputs known after reset | none unknown | none unknown | `make four-state` |
+| Target | Specification | Release 1.0 | Release 1.1 | Check |
+| --- | --- | --- | --- | --- |
+| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | bench `test=workload` |
+| codeword retries per codeblock | at least 2 | 2 | 2 | bench `test=workload` |
+| correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | bench `test=latency` |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | slack |
+| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | electrical |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | `make clock-tree` |
+| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 1.13 to 1.20 ns | 1.13 to 1.20 ns | `make clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | drc, lvs, antenna |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.6 mW | power |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | `make utilization` |
+| die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | goals, placement |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules | mutants, `make eco-mutants` |
+| final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | equiv |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by random cycles | rtl |
+| hand-off views against a clean build | equal | equal | equal | rebuilt |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | `make check-model` |
+| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | `make four-state`, `make eco-four-state` |
+| ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) | frozen, goals |
+| ECO: scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | `final-floorplan`, `scan-shift` |
+| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes | `make eco` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
-the release run are kept in `runs/signoff.csv`, which the sign-off's record check compares with
-each later run.
+the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0 and
+`kourou_rsd_eco` for 1.1, which the sign-off's record check compares with each later run.
 
 ## Release 1.0
 
@@ -68,27 +75,47 @@ no tags. The hand-off views are built by `make views` into
 | constraints, `func` and `shift` | `kourou_rsd_func.sdc`, `kourou_rsd_shift.sdc` | yes |
 
 Sign-off's rebuilt check compares the committed views with those of the build. How to use them
-at the top level is in *Kourou-RSD integration notes*. Nothing stands in `signoff/pending`. What is open
+at the top level is in *Kourou-RSD integration notes*. At 1.0 nothing stood in `signoff/pending`. What is open
 is listed below under known weaknesses.
 
-## Release 1.1 in progress
+## Release 1.1
 
-Release 1.1 adds the FAILED_BLOCKS counter at 0x2C (*Kourou-RSD interface*, Register map) as a
-functional ECO on the 1.0 final database. The RTL and model changes are patches in `eco/`, which
-`make eco-sources` applies to a copy under `build/eco/src`. `make eco` synthesizes the patched RTL
-with the frozen synthesis script, finds the changed registers (`flow/eco_diff.py`), copies their
-cones into the 1.0 layout, hangs the new flops on the clock tree, stitches them into the scan
-chains and reroutes the touched nets (`flow/eco_logic.tcl`), and writes the final database and GDS
-under `build/eco/final`. Its sign-off configuration is `signoff/kourou_rsd_eco.toml`, with the same
-locked limits, a `[frozen]` table on the 1.0 final database and goals on moved and added cells.
+Release 1.1 adds the FAILED_BLOCKS counter at 0x2C (*Kourou-RSD interface*, Register map and
+Counters): the number of codeblocks that leave DECODE with at least one codeword flag set. It is
+made as a functional ECO on the 1.0 final database, which `make` still rebuilds unchanged: the
+1.0 RTL, bench, flow scripts and constraints are not edited. Nothing else changes at the ports or
+in the register map.
 
-Release 1.1 is not signed off. The first ECO run is recorded in *First functional ECO for release
-1.1*: 373 cells predicted, 531 added, 264 swept, none moved, 0 routing violations, 21.7 minutes
-from the 1.0 database to the ECO's GDS. Only lock, design, bench and frozen of the ECO
-configuration have passed on the ECO database. The bench patch (`eco/tb.patch`) adds the directed
-FAILED_BLOCKS case to the registers run. On the patched RTL it passes all 12 runs, with coverage of
-99.1% of lines and 98.9% of branches and mutants 29 of 30 and 18 of 20 (*Release 1.1 bench*). The
-whole ECO sign-off, the own checks on the ECO database and the 1.1 views are still open.
+- The RTL, model and bench changes are patches in `eco/`, which `make eco-sources` applies to a
+  copy under `build/eco/src`. The bench patch adds a directed FAILED_BLOCKS case to the
+  registers run (*Release 1.1 bench*).
+- `make eco` builds the ECO alone from the 1.0 final database: synthesis of the patched RTL by
+  the frozen synthesis script, the logic difference (`flow/eco_diff.py`), and the layout edit
+  (`flow/eco_logic.tcl`), which copies the changed registers' cones, sweeps the gates they
+  replace, places the new cells with every start cell locked, repairs the new nets, hangs the
+  new flops on the `clk` tree, stitches them into the scan chains, reroutes the touched nets
+  and refills. The frozen finish script then writes `build/eco/final` and the GDS.
+- `make eco-views` writes the 1.1 views to `build/eco/views`; the text views are committed
+  under `views/1.1/`. The LEF is the same as 1.0's; the Liberty and SDC changes are listed in
+  *Kourou-RSD integration notes*, Release 1.1 views.
+- `signoff/kourou_rsd_eco.toml` is the sign-off configuration of 1.1. It includes the same
+  locked limits, uses the patched RTL and the resynthesized netlist, and has a `[frozen]`
+  table on the 1.0 final database (pins, pin order, outline and placement kept; the swept
+  cells listed) and goals of no moved cell and at most 746 added cells.
+- `make signoff` signs off 1.0, then builds and signs off the ECO (`eco-signoff`), with the own
+  checks on both. `make eco-release` applies the release bars to the ECO configuration.
+
+Release 1.1 was built from a clean checkout and run through `make signoff` and `make
+eco-release` (run record *Release 1.1: the FAILED_BLOCKS ECO*). Its figures come from commit
+a6e83c6. The 1.0 configuration gives SIGNOFF
+PASS on the same build. The 1.1 configuration gives SIGNOFF OPEN: every check passes except
+equiv, which leaves 78 Chien lane registers undecided and stands in `signoff/pending` as a
+`tool:` row (below), so the release bars, under which nothing may be open, are not met:
+`make eco-release` ends in SIGNOFF FAIL on equiv alone, with the other 31 checks passed. The ECO added 515 cells and removed 295, resized and moved none, and
+rerouted 1,310 nets; the worst setup slack went from +1.224 to +1.002 ns (a path of the new
+counter) and hold stayed at +0.088 ns. From the 1.0 final database to the ECO's GDS took 12.8
+minutes at 8 threads. `eco-four-state` was added after the release run, and its pass is from
+the working tree of commit 4ff38dc.
 
 ## RTL freeze
 
@@ -113,7 +140,8 @@ make ci
 
 This runs the model's tests, the four-state reset check in Icarus, `signoff run --only
 lock,design,bench,coverage,mutants` (the bench, its coverage of the RTL and the mutants), the
-flow through global placement with the floorplan check (and its test on a broken floorplan),
+same lock, design and bench items of the release 1.1 configuration on the patched copy, the
+failing case of the ECO's swept-cell list check, the flow through global placement with the floorplan check (and its test on a broken floorplan),
 and `signoff run --early` on the placed database. `.ci/run` installs what it can and calls it.
 The testbench alone runs with `scripts/run_bench.sh`.
 
@@ -141,6 +169,22 @@ its case on which it must fail:
 | `fanout-registers`, `fanout-registers-test` | registers with more than 20 loads, their placed slack and copies |
 | `check-model`, `check-model-test` | each Liberty model against flat timing of the routed block, 20 ps per port |
 | `lef-antenna-test` | pin antenna areas of the abstract, read back from the LEF |
+| `final-floorplan` | the floorplan check on the final database |
+
+`eco-signoff` runs `final-floorplan`, `scan-shift`, `scan-shift-test`, `clock-tree`,
+`utilization`, `check-model`, `check-model-test`, `lef-antenna-test`, `current-density`,
+`sram-window` and `sram-window-test` on the ECO's database and views (the variables `OWN_FINAL`,
+`OWN_VIEWS`, `OWN_SIGNOFF` and `OWN_OUT` point them there), and these checks of the ECO itself:
+
+| Target | Check |
+| --- | --- |
+| `eco-except-check`, `eco-except-test` | the `[frozen]` except list names exactly the cells that the ECO removed |
+| `eco-prove`, `eco-prove-test` | the Chien lane registers that the ECO keeps on random patterns have the same next state in both syntheses (ABC &cec) |
+| `eco-picture` | the final layout with the cells that the ECO added in red |
+| `eco-mutants` | a mutant draw limited to `counter_bank` and `register_port` (outside `make signoff`) |
+
+The checks that read the 1.0 synthesis or placement alone (`fanout-registers`, `check-chains`)
+and the tests on committed cases run with the 1.0 build only.
 
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make release` then applies
 the release bars in a run of its own, since the command does not record in a release run. `make proofs` runs the SymbiYosys proofs behind two mutant survivors, outside CI.
@@ -157,16 +201,38 @@ the release bars in a run of its own, since the command does not record in a rel
 | `tests/unit/` | unit benches of the RTL |
 | `tests/scan_shift/` | harness of the scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `views/` | committed hand-off views (LEF, Liberty, SDC), written by `make views` |
+| `views/` | committed hand-off views (LEF, Liberty, SDC) of 1.0, written by `make views`, and of 1.1 under `views/1.1/`, written by `make eco-views` |
+| `eco/` | the release 1.1 patches of the RTL, model and bench, the design file of the patched copy, and the focused mutant list |
 | `tests/formal/` | proofs behind two mutant survivors |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO's difference, layout, swept-cell and picture scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, layout pictures and recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. These are known weaknesses of the checks as run:
+One row stands in `signoff/pending`, for release 1.1:
+
+- `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 78 Chien lane value
+  registers undecided when it compares the ECO's final netlist with the synthesis of the
+  patched RTL. Their RTL is unchanged, but the flat synthesis of the patched RTL restructured
+  their Galois-field logic, and the command's SAT budget decides no more. `make eco-prove`
+  stands in: it proves with ABC's &cec that each of the 91 registers that the ECO keeps on
+  random patterns (the 78 among them) has the same next state in the 1.0 and 1.1 syntheses.
+  The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
+  rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
+  run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL.
+
+These are known weaknesses of the checks as run:
+
+- Release 1.1: the ECO difference keeps the 91 lane registers that its SAT sweep leaves
+  undecided on random patterns; only `make eco-prove`, not sign-off, proves them. The focused
+  mutant draw leaves three survivors: bit 16 of the FAILED_BLOCKS increment (65,536 failed
+  blocks, out of a bench run's reach) and two resets of the register port's CONFIG handshake
+  (survivors 8 and 102), for which no test was written. The new flops' hold paths were read
+  from sign-off's worst reported paths only. The reset recovery and `reg_addr` setup arcs of
+  the 1.1 Liberty models grow by up to 0.85 ns and 0.21 ns (*Kourou-RSD integration notes*),
+  and the resets are not among the ports that `make check-model` compares.
 
 - The rtl check proves all but 116 of 14,910 compare points (coefficient loads of the Chien
   lanes). Those rest on 20,000 random cycles.
