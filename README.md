@@ -44,7 +44,7 @@ ECO*).
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules | mutants, `make eco-mutants` |
 | final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | equiv |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by random cycles | rtl |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | rebuilt |
 | Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | `make check-model` |
 | control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | `make four-state`, `make eco-four-state` |
