@@ -70,7 +70,7 @@ item as a ``tool:`` row. ``make eco-prove`` stands in: it proves each input pin 
 registers that the ECO keeps on random patterns (the 78 among them) equal between the 1.0 and
 1.1 syntheses with ABC's ``&cec``, 273 of 273 pins in 64 s; ``eco-prove-test`` shows that it
 rejects ``reg_rdata[0]``, which 1.1 changes. ABC's ``iprove`` had proved one such cone in 201 s
-on a small miter and ran 26 minutes on another without an answer. The rtl check of the ECO
+on a small miter, and ran 26 minutes on six cones of the full miter without an answer. The rtl check of the ECO
 configuration, which compares the final netlist with the patched RTL, passes, with 106 of
 15,006 points on random cycles, against 116 of 14,910 in 1.0.
 
@@ -232,8 +232,8 @@ Mutants
 =======
 
 The mutant draw of the ECO configuration passes: 29 of 30 and 18 of 20 (survivors 20, 94 and
-108, as in 1.0). ``make eco-mutants`` draws in ``counter_bank`` and ``register_port`` alone:
-28 of 30 and 19 of 20, with three survivors. Survivor 15 (bit 16 of the FAILED_BLOCKS increment
+108, as in 1.0). ``make eco-mutants``, run in the working tree on the same patches, draws in ``counter_bank``
+and ``register_port`` alone: 28 of 30 and 19 of 20, with three survivors. Survivor 15 (bit 16 of the FAILED_BLOCKS increment
 stuck at 0) needs 65,536 failed blocks, which no bench run reaches. Survivors 8 (the reset of
 the CONFIG acknowledge synchronizer held off) and 102 (``config_request`` never reset) need a
 register-port reset in the middle of a CONFIG handshake; no test for them was written, and they

@@ -42,7 +42,7 @@ ECO*).
 | utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | goals, placement |
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules | mutants, `make eco-mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules (working tree) | mutants, `make eco-mutants` |
 | final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | equiv |
 | final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | rebuilt |
