@@ -31,19 +31,34 @@ export FINAL_DIR := $(FLOW)/final
 export VIEWS_DIR := build/views
 export RTL_FILES
 
+# Core period, setup uncertainty and stream budgets
+# The defaults are those of the 115 MHz releases. The 130 MHz grade's targets
+# pass their own, and every stage, constraint read and own check takes them
+# from the environment.
+export CLK_PERIOD_NS ?= 8.695
+export CLK_SETUP_NS ?= 0.261
+export STREAM_INPUT_NS ?= 3.5
+export STREAM_OUTPUT_NS ?= 3.9
+GRADE_SETTINGS = period $(CLK_PERIOD_NS) setup $(CLK_SETUP_NS) input $(STREAM_INPUT_NS) output $(STREAM_OUTPUT_NS)
+
+# Pins copied from a released floorplan, for the 130 MHz grade
+export PIN_START ?=
+
 .PHONY: all synth floorplan scan pdn place stitch cts route eco finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
   model-test function FORCE
 
 all: place
 
 # Content stamps
-# A stage's stamp holds the sha256 of its inputs and is rewritten only when that
-# sum changes, so a stage is redone when the content of an input changes and
-# never for a date alone.
+# A stage's stamp holds the sha256 of its inputs and grade settings, and is
+# rewritten only when that sum changes, so a stage is redone when the content
+# of an input changes and never for a date alone.
+# The sum goes through a file named by the shell's PID, so that two makes that
+# check one stamp at once cannot take each other's file.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(1)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "stamp: $(dir $@) inputs changed"; fi
+	@new=$@.$$$$.new; { echo "$(1)"; echo "$(GRADE_SETTINGS)"; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $@ $$new; then rm $$new; else mv $$new $@; echo "stamp: $(dir $@) inputs changed"; fi
 endef
 
 # Run one stage with its log and run time
@@ -66,7 +81,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # Floorplan with macros and pins
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/kit.tcl flow/floorplan.tcl)
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/kit.tcl flow/floorplan.tcl $(PIN_START))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha256
 	$(call run_stage,floorplan,$(OPENROAD) -exit -no_init flow/floorplan.tcl)
@@ -173,16 +188,22 @@ check-chains: $(STITCH_DIR)/$(TOP).odb
 
 # Checks of the placed design
 check-floorplan: $(PLACE_DIR)/$(TOP).odb
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_CHECK_FLAGS)
 
-# Show that the check rejects a cell in the keep-out
-check-floorplan-test:
+# Show that the check rejects a cell in the keep-out and a moved strap
+check-floorplan-test: $(FLOORPLAN_DIR)/$(TOP).odb
 	@mkdir -p $(FLOW)
 	@echo "check-floorplan-test: a cell in the keep-out must fail the check"
 	@if $(OPENROAD) -python -exit scripts/check_floorplan.py tests/cases/floorplan_bad/kourou_rsd.def > $(FLOW)/floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-test: FAIL the broken floorplan passed"; exit 1; fi
 	@grep -F -f tests/cases/floorplan_bad/expected.txt $(FLOW)/floorplan_bad.log || \
 	  { echo "check-floorplan-test: FAIL the check did not name the cell in the keep-out"; exit 1; }
+	@echo "check-floorplan-test: a moved strap, another outline and missing macros must fail the check"
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py tests/cases/straps_bad/kourou_rsd.def \
+	  --outline $(FLOORPLAN_DIR)/$(TOP).odb > $(FLOW)/straps_bad.log 2>&1; then \
+	  echo "check-floorplan-test: FAIL the moved strap passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(FLOW)/straps_bad.log || \
+	  { echo "check-floorplan-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/straps_bad/expected.txt
 	@echo "check-floorplan-test: PASS"
 
 early: $(PLACE_DIR)/$(TOP).odb
@@ -203,7 +224,7 @@ function:
 eco-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
-ci: model-test four-state function eco-function eco-except-test ci-flow early
+ci: model-test four-state function eco-function eco-except-test ci-flow early grade-function grade-ci-flow
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
@@ -212,9 +233,10 @@ clean-flow:
 FORCE:
 
 # Four-state check of the outputs after reset
-.PHONY: four-state
+.PHONY: four-state four-state-netlist four-state-netlist-test
 four-state:
 	scripts/four_state.sh
+
 
 # Own checks of a routed block
 # They read the database in OWN_FINAL, the views in OWN_VIEWS and the
@@ -224,20 +246,41 @@ OWN_FINAL ?= $(FINAL_DIR)
 OWN_VIEWS ?= $(VIEWS_DIR)
 OWN_SIGNOFF ?= build/signoff/full
 OWN_OUT ?= build
+# clk register spread at the slow corner, and the floorplan check's options
+CLOCK_SPREAD_MAX ?= 0.35
+CLOCK_TREE_FLAGS ?=
+FLOORPLAN_CHECK_FLAGS ?=
+
+# Four-state check of the final netlist, with the kit's cell and SRAM models
+FOUR_STATE_NETLIST_DESIGN ?= design.json
+four-state-netlist: $(OWN_FINAL)/$(TOP).odb
+	FOUR_STATE_NETLIST=$(OWN_FINAL)/$(TOP).v FOUR_STATE_DESIGN=$(FOUR_STATE_NETLIST_DESIGN) \
+	  FOUR_STATE_OUT=$(OWN_OUT)/four_state_netlist scripts/four_state.sh
+
+# Show that it rejects the netlist with the reset of m_axis_tvalid held off
+four-state-netlist-test: $(OWN_FINAL)/$(TOP).odb
+	@mkdir -p $(OWN_OUT)/four_state_netlist
+	@echo "four-state-netlist-test: m_axis_tvalid without reset must fail the check"
+	@if FOUR_STATE_NETLIST=$(OWN_FINAL)/$(TOP).v FOUR_STATE_DESIGN=$(FOUR_STATE_NETLIST_DESIGN) \
+	  FOUR_STATE_OUT=$(OWN_OUT)/four_state_netlist scripts/four_state.sh --bad > $(OWN_OUT)/four_state_netlist/bad.log 2>&1; then \
+	  echo "four-state-netlist-test: FAIL the broken netlist passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(OWN_OUT)/four_state_netlist/bad.log || \
+	  { echo "four-state-netlist-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/four_state_netlist_bad/expected.txt
+	@echo "four-state-netlist-test: PASS"
 
 # Clock arrivals at the register and SRAM clock pins
 .PHONY: clock-tree clock-tree-test utilization utilization-test final-floorplan
 clock-tree: $(OWN_FINAL)/$(TOP).odb
-	python3 scripts/clock_tree.py $(OWN_FINAL)/$(TOP).odb --out $(OWN_OUT)/clock_tree --openroad $(OPENROAD) --max-skew 0.35
+	python3 scripts/clock_tree.py $(OWN_FINAL)/$(TOP).odb --out $(OWN_OUT)/clock_tree --openroad $(OPENROAD) --max-skew $(CLOCK_SPREAD_MAX) $(CLOCK_TREE_FLAGS)
 
 # Show that the measurement rejects an SRAM clock pin left open
 clock-tree-test: $(CTS_DIR)/$(TOP).odb
-	@mkdir -p build
+	@mkdir -p $(OWN_OUT)
 	@echo "clock-tree-test: an open SRAM clock pin must fail the measurement"
-	@if python3 scripts/clock_tree.py $(CTS_DIR)/$(TOP).odb --out build/clock_tree_bad --openroad $(OPENROAD) \
-	  --edit tests/cases/clock_tree_bad/sram_clock_open.tcl > build/clock_tree_bad.log 2>&1; then \
+	@if python3 scripts/clock_tree.py $(CTS_DIR)/$(TOP).odb --out $(OWN_OUT)/clock_tree_bad --openroad $(OPENROAD) \
+	  --edit tests/cases/clock_tree_bad/sram_clock_open.tcl > $(OWN_OUT)/clock_tree_bad.log 2>&1; then \
 	  echo "clock-tree-test: FAIL the open clock pin passed"; exit 1; fi
-	@grep -F -f tests/cases/clock_tree_bad/expected.txt build/clock_tree_bad.log || \
+	@grep -F -f tests/cases/clock_tree_bad/expected.txt $(OWN_OUT)/clock_tree_bad.log || \
 	  { echo "clock-tree-test: FAIL the measurement did not name the open pin"; exit 1; }
 	@echo "clock-tree-test: PASS"
 
@@ -247,7 +290,7 @@ utilization: $(OWN_FINAL)/$(TOP).odb
 
 # Floorplan, keep-out and chain checks of the routed block
 final-floorplan: $(OWN_FINAL)/$(TOP).odb
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(OWN_FINAL)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(OWN_FINAL)/$(TOP).odb --start $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_CHECK_FLAGS)
 
 # Show that the utilization check rejects an overfull layout
 utilization-test:
@@ -292,12 +335,25 @@ scan-shift-test: $(OWN_FINAL)/$(TOP).odb
 	@echo "scan-shift-test: PASS"
 
 # Whole sign-off of the routed block, with the project's own checks
-.PHONY: signoff
+.PHONY: signoff released-signoff
 # It signs off the 1.0 build, then builds the release 1.1 ECO on it and signs
-# that off (eco-signoff).
-signoff: views four-state check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test \
+# that off (released-signoff). The 130 MHz grade is built and signed off beside
+# them (grade-signoff), each by a serial make, with the grade's log in
+# build/grade130/signoff.log. The whole sign-off runs take turns on a lock,
+# because each renews its own rows of runs/signoff.csv under --record.
+SIGNOFF_LOCK = flock build/.signoff.lock
+signoff: eco-sources floorplan
+	@mkdir -p $(GRADE)
+	@$(MAKE) -j1 grade-signoff > $(GRADE)/signoff.log 2>&1 & grade=$$!; \
+	  released=0; $(MAKE) -j1 released-signoff || released=$$?; \
+	  graded=0; wait $$grade || graded=$$?; \
+	  tail -n 30 $(GRADE)/signoff.log; \
+	  echo "signoff: 1.0 and 1.1 exit $$released, 130 MHz grade exit $$graded (log $(GRADE)/signoff.log)"; \
+	  [ $$released -eq 0 ] && [ $$graded -eq 0 ]
+
+released-signoff: views four-state four-state-netlist four-state-netlist-test check-chains scan-shift scan-shift-test clock-tree clock-tree-test utilization utilization-test \
   fanout-registers fanout-registers-test check-model check-model-test lef-antenna-test final-floorplan
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) current-density current-density-test sram-window sram-window-test
 	$(MAKE) eco-signoff
 
@@ -322,7 +378,7 @@ sram-window-test: $(OWN_FINAL)/$(TOP).odb
 # Register fanout before and after placement
 .PHONY: fanout-registers fanout-registers-test
 fanout-registers: $(PLACE_DIR)/$(TOP).odb
-	python3 scripts/fanout_registers.py $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).odb --out build/fanout_registers --openroad $(OPENROAD)
+	python3 scripts/fanout_registers.py $(SYNTH_DIR)/$(TOP).v $(PLACE_DIR)/$(TOP).odb --out $(OWN_OUT)/fanout_registers --openroad $(OPENROAD)
 
 # Show that the table rejects a register whose loads are not placed
 fanout-registers-test: $(PLACE_DIR)/$(TOP).odb
@@ -529,13 +585,65 @@ eco-four-state: eco-sources
 
 .PHONY: eco-checks eco-signoff eco-release
 eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove eco-four-state
-	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test $(ECO_OWN)
+	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test \
+	  four-state-netlist four-state-netlist-test $(ECO_OWN) FOUR_STATE_NETLIST_DESIGN=eco/design.json
 
 # Whole sign-off of release 1.1 under its own configuration
 eco-signoff: eco-checks
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out build/signoff/eco_full $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_eco.toml --out build/signoff/eco_full $(SIGNOFF_FLAGS)
 	$(MAKE) current-density sram-window sram-window-test $(ECO_OWN)
 
 # Release bars of release 1.1, on the signed-off ECO build
 eco-release: eco-views
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --release --out build/signoff/eco_release
+
+# 130 MHz grade
+# The grade is the 1.1 function built afresh for a 7.692 ns clk, in a folder
+# of its own, by the same stage scripts and constraints with its own period
+# and stream budgets. Its pins are copied from the 1.0 floorplan, so it drops
+# into the place of the released block.
+GRADE := build/grade130
+GRADE_RTL_FILES = $(ECO_RTL_FILES)
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW=$(GRADE)/flow VIEWS_DIR=$(GRADE)/views RTL_FILES="$(GRADE_RTL_FILES)" \
+  CLK_PERIOD_NS=7.692 CLK_SETUP_NS=0.231 STREAM_INPUT_NS=3.077 STREAM_OUTPUT_NS=3.462 \
+  PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb CLOCK_SPREAD_MAX=0.30 \
+  FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb"
+GRADE_OWN = OWN_SIGNOFF=build/signoff/grade_full OWN_OUT=$(GRADE)/checks
+# The grade's SRAM leads are held to the window derived on its own layout.
+GRADE_LEAD = CLOCK_TREE_FLAGS="--lead-window $(GRADE)/checks/sram_window/sram_window.txt"
+
+GRADE_STAGES := synth floorplan scan pdn place stitch cts route eco finish views
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-check-floorplan grade-early grade-ci-flow \
+  grade-function grade-checks grade-signoff grade-release
+
+$(addprefix grade-,$(GRADE_STAGES)): eco-sources floorplan
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+grade-check-floorplan: eco-sources floorplan
+	$(GRADE_MAKE) check-floorplan check-floorplan-test
+
+grade-early: eco-sources floorplan
+	$(GRADE_MAKE) place
+	$(SIGNOFF) run signoff/$(TOP)_130.toml --early $(GRADE)/flow/place/$(TOP).odb --out $(GRADE)/early
+
+grade-ci-flow: grade-check-floorplan grade-early
+
+grade-function: eco-sources
+	$(SIGNOFF) run signoff/$(TOP)_130.toml --only lock,design,bench --out build/signoff/grade_function
+
+# Own checks of the grade's routed block and views
+grade-checks: eco-sources floorplan
+	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
+	  utilization fanout-registers check-model check-model-test lef-antenna-test four-state-netlist four-state-netlist-test \
+	  $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
+
+# Whole sign-off of the grade under its own configuration
+grade-signoff: grade-checks
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_130.toml --out build/signoff/grade_full $(SIGNOFF_FLAGS)
+	$(GRADE_MAKE) current-density sram-window sram-window-test $(GRADE_OWN)
+	$(GRADE_MAKE) clock-tree $(GRADE_OWN) $(GRADE_LEAD)
+
+# Release bars of the grade, on its signed-off build
+grade-release: eco-sources floorplan
+	$(GRADE_MAKE) views
+	$(SIGNOFF) run signoff/$(TOP)_130.toml --release --out build/signoff/grade_release

@@ -15,6 +15,8 @@ set sdc constraints/func.sdc
 # The port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the full constraints are read after it. An
 # input delay with a reference pin can't replace an earlier one in OpenSTA.
+# The clk period comes from the environment that make sets for each grade.
+set core_period $::env(CLK_PERIOD_NS)
 set sdc_file [open $sdc]
 foreach line [split [read $sdc_file] \n] {
   if {[regexp {^\s*create_clock\s} $line]} { eval $line }

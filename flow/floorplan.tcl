@@ -177,22 +177,46 @@ proc span {low high} { return [format "%.2f-%.2f" $low $high] }
 
 set core_mid_y [expr {$margin + $core_height / 2.0}]
 set core_right [expr {$margin_x + $core_width}]
-set_io_pin_constraint -region left:[span [expr {$core_mid_y - 150}] [expr {$core_mid_y + 150}]] \
-  -pin_names [port_names {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}]
-set east_mid_y [expr {($margin + $keepout_y) / 2.0}]
-set_io_pin_constraint -region right:[span [expr {$east_mid_y - 150}] [expr {$east_mid_y + 150}]] \
-  -pin_names [port_names {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* m_axis_tready}]
-set_io_pin_constraint -region bottom:[span [expr {$register_corner_x + $halo + 5}] [expr {$core_right - 5}]] \
-  -pin_names [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
-set first_channel_x [expr {[[[lindex $frame_buffers 0] getBBox] xMax] / double($dbu)}]
-set second_channel_x [expr {[[[lindex $frame_buffers 1] getBBox] xMax] / double($dbu)}]
-set_io_pin_constraint -region bottom:[span [expr {$first_channel_x + 15}] [expr {$first_channel_x + $channel - 15}]] \
-  -pin_names [port_names {rst_n scan_en scan_mode scan_in*}]
-set_io_pin_constraint -region bottom:[span [expr {$second_channel_x + 15}] [expr {$second_channel_x + $channel - 15}]] \
-  -pin_names [port_names {scan_out*}]
-set_io_pin_constraint -region top:[span [expr {$keepout_x - 40}] [expr {$keepout_x - 10}]] \
-  -pin_names [port_names {clk}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PIN_START)] && $::env(PIN_START) ne ""} {
+  # Copy every pin shape from the released floorplan
+  # The 130 MHz grade takes the place of the 115 MHz block on the chip, so its
+  # pins must match the released ones in shape, layer and order.
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(PIN_START)
+  set start_block [[$start_db getChip] getBlock]
+  require {[llength [$start_block getBTerms]] == [llength [$block getBTerms]]} "the pin start $::env(PIN_START) has another port count"
+  foreach start_bterm [$start_block getBTerms] {
+    set bterm [$block findBTerm [$start_bterm getName]]
+    require {$bterm ne "NULL"} "port [$start_bterm getName] of the pin start is missing"
+    foreach start_bpin [$start_bterm getBPins] {
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [$start_bpin getBoxes] {
+        set layer [$tech findLayer [[$box getTechLayer] getName]]
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      $bpin setPlacementStatus [$start_bpin getPlacementStatus]
+    }
+  }
+  puts "floorplan: [llength [$block getBTerms]] pins copied from $::env(PIN_START)"
+  odb::dbDatabase_destroy $start_db
+} else {
+  set_io_pin_constraint -region left:[span [expr {$core_mid_y - 150}] [expr {$core_mid_y + 150}]] \
+    -pin_names [port_names {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}]
+  set east_mid_y [expr {($margin + $keepout_y) / 2.0}]
+  set_io_pin_constraint -region right:[span [expr {$east_mid_y - 150}] [expr {$east_mid_y + 150}]] \
+    -pin_names [port_names {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* m_axis_tready}]
+  set_io_pin_constraint -region bottom:[span [expr {$register_corner_x + $halo + 5}] [expr {$core_right - 5}]] \
+    -pin_names [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
+  set first_channel_x [expr {[[[lindex $frame_buffers 0] getBBox] xMax] / double($dbu)}]
+  set second_channel_x [expr {[[[lindex $frame_buffers 1] getBBox] xMax] / double($dbu)}]
+  set_io_pin_constraint -region bottom:[span [expr {$first_channel_x + 15}] [expr {$first_channel_x + $channel - 15}]] \
+    -pin_names [port_names {rst_n scan_en scan_mode scan_in*}]
+  set_io_pin_constraint -region bottom:[span [expr {$second_channel_x + 15}] [expr {$second_channel_x + $channel - 15}]] \
+    -pin_names [port_names {scan_out*}]
+  set_io_pin_constraint -region top:[span [expr {$keepout_x - 40}] [expr {$keepout_x - 10}]] \
+    -pin_names [port_names {clk}]
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+}
 
 # Check the macros and write the checkpoint
 foreach inst [concat $frame_buffers $syndrome_store $error_map] {

@@ -4,7 +4,13 @@ set top kourou_rsd
 set out $::env(SYNTH_DIR)
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set slow_lib $library/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set clock_period_ps 8695
+
+# Map for the grade's core period, 8.695 ns unless the make target sets another
+set clock_period_ns 8.695
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clock_period_ns $::env(CLK_PERIOD_NS)
+}
+set clock_period_ps [expr {round(1000 * $clock_period_ns)}]
 
 # Cells kept away from mapping
 # Clock gates come only from the RTL's wrapper and scan flops only from the scan

@@ -37,6 +37,13 @@ PIN_SIDES = [
     (r"rst_n", "south"),
     (r"clk", "north"),
 ]
+# supply straps as the integration notes give them, die coordinates in um
+STRAP_LAYER = "TopMetal1"
+STRAP_WIDTH = 4.0
+STRAP_PITCH = 60.0
+STRAP_COUNT = 28
+STRAP_FIRST_X = {"VSS": 35.36, "VDD": 47.36}
+
 SCAN_PORTS = ["scan_en", "scan_mode"] + [f"scan_in[{i}]" for i in range(CHAINS)] + [f"scan_out[{i}]" for i in range(CHAINS)]
 
 failures = []
@@ -336,6 +343,59 @@ def check_supplies(block):
         passed("every supply pin is connected")
 
 
+def check_straps(block, keepout):
+    before = len(failures)
+    for name, first_x in STRAP_FIRST_X.items():
+        net = block.findNet(name)
+        straps = {}
+        if net is not None:
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.isVia() or box.getTechLayer().getName() != STRAP_LAYER:
+                        continue
+                    shape = box_um(block, box)
+                    if shape[3] - shape[1] > shape[2] - shape[0]:
+                        centre = round((shape[0] + shape[2]) / 2.0, 3)
+                        straps.setdefault(centre, []).append(shape)
+        expected = [round(first_x + STRAP_PITCH * k, 3) for k in range(STRAP_COUNT)]
+        missing = [x for x in expected if x not in straps]
+        extra = [x for x in sorted(straps) if x not in expected]
+        narrow = [x for x, shapes in straps.items() if any(abs(s[2] - s[0] - STRAP_WIDTH) > 0.005 for s in shapes)]
+        print(f"check_floorplan: {name} has {len(straps)} {STRAP_LAYER} straps, planned {STRAP_COUNT} "
+              f"at x = {first_x:.2f} + {STRAP_PITCH:.0f}k um")
+        if missing:
+            fail(f"{name} straps missing at x = " + ", ".join(f"{x:.2f}" for x in missing[:4]) + " um")
+        if extra:
+            fail(f"{name} straps off the planned positions at x = " + ", ".join(f"{x:.2f}" for x in extra[:4]) + " um")
+        if narrow:
+            fail(f"{name} straps not {STRAP_WIDTH} um wide at x = " + ", ".join(f"{x:.2f}" for x in sorted(narrow)[:4]) + " um")
+        inside = [x for x, shapes in straps.items() if any(overlap(s, keepout) for s in shapes)]
+        if inside:
+            fail(f"{name} straps enter the keep-out at x = " + ", ".join(f"{x:.2f}" for x in sorted(inside)[:4]) + " um")
+    if len(failures) == before:
+        passed("supply straps at the positions of the integration notes")
+
+
+def check_released(block, released):
+    # The outline, keep-out and macros of a drop-in grade are those of the release.
+    before = len(failures)
+    for label, mine, theirs in (("die", block.getDieArea(), released.getDieArea()),
+                                ("core", block.getCoreArea(), released.getCoreArea())):
+        if box_um(block, mine) != box_um(released, theirs):
+            fail(f"{label} %.2f %.2f %.2f %.2f um differs from the release's %.2f %.2f %.2f %.2f um"
+                 % (box_um(block, mine) + box_um(released, theirs)))
+    for inst in released.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        mine = block.findInst(inst.getName())
+        if mine is None:
+            fail(f"macro {inst.getName()} of the release is missing")
+        elif mine.getLocation() != inst.getLocation() or mine.getOrient() != inst.getOrient():
+            fail(f"macro {inst.getName()} moved from the release's place")
+    if len(failures) == before:
+        passed("die, core and macros as in the released floorplan")
+
+
 def check_layers(block, flow_dir):
     used = set()
     for net in block.getNets():
@@ -527,6 +587,8 @@ def main():
     parser.add_argument("design", help="placed design, .odb or .def")
     parser.add_argument("--start", help="floorplan database, for the starting utilization")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--outline", help="released floorplan that a drop-in grade keeps; the starting "
+                        "utilization is then reported against the plan's, not held to it")
     arguments = parser.parse_args()
 
     print(f"check_floorplan: reading {arguments.design}")
@@ -539,10 +601,19 @@ def main():
         _, start = load(arguments.start)
         start_die = box_um(start, start.getDieArea())
         start_core = box_um(start, start.getCoreArea())
-        check_utilization(start, start_core, keepout_of(start_die), "floorplan", UTILIZATION)
+        if arguments.outline:
+            check_utilization(start, start_core, keepout_of(start_die), "floorplan")
+            print(f"check_floorplan: the starting utilization is reported against the planned {100 * UTILIZATION:.0f}%; "
+                  "the outline is the release's")
+        else:
+            check_utilization(start, start_core, keepout_of(start_die), "floorplan", UTILIZATION)
+    if arguments.outline:
+        _, released = load(arguments.outline)
+        check_released(block, released)
     check_pins(block, die, keepout)
     check_macros(block, core, keepout)
     check_supplies(block)
+    check_straps(block, keepout)
     check_layers(block, arguments.flow)
     check_scan(block)
 

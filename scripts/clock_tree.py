@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 
 from tool_session import run_session
@@ -96,6 +97,8 @@ def main():
     parser.add_argument("--srams", type=int, default=5, help="number of SRAM clock pins (default 5)")
     parser.add_argument("--lead-min", type=float, default=0.63, help="least SRAM lead on the register mean at the slow corner, ns")
     parser.add_argument("--lead-max", type=float, default=3.58, help="largest SRAM lead on the register mean at the slow corner, ns")
+    parser.add_argument("--lead-window", metavar="FILE",
+                        help="sram_window.txt of make sram-window; its slow-lead window replaces --lead-min and --lead-max")
     parser.add_argument("--max-skew", type=float, help="largest register skew of any clock and corner, ns")
     parser.add_argument("--max-latency", type=float, help="largest insertion delay at any clock pin, ns")
     parser.add_argument("--max-slew", type=float, help="largest slew at any clock pin at slow or fast, ps")
@@ -250,6 +253,15 @@ def main():
     # Judge the limits
     low = arguments.lead_min
     high = arguments.lead_max
+    if arguments.lead_window:
+        if not os.path.isfile(arguments.lead_window):
+            stop(f"cannot read {arguments.lead_window}")
+        with open(arguments.lead_window) as window:
+            match = re.search(r"^Window slow lead, both corners: (-?[0-9.]+) to (-?[0-9.]+) ns$", window.read(), re.M)
+        if match is None:
+            stop(f"no slow-lead window in {arguments.lead_window}")
+        low, high = float(match.group(1)), float(match.group(2))
+        print(f"clock_tree: SRAM lead window {low:.3f} to {high:.3f} ns from {arguments.lead_window}")
     key = (arguments.sram_clock, "sram", "slow")
     if (arguments.sram_clock, "slow") in means:
         for pin, arrival in sorted(arrivals.get(key, {}).items()):

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-PERIOD_NS=8.695
+PERIOD_NS=${CLK_PERIOD_NS:-8.695}
 
 # build and logs go under BENCH_OUT when it is set
 OUT=${BENCH_OUT:-build/tb}

@@ -12,8 +12,8 @@ from tool_session import run_session
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-PERIOD = 8.695
-SETUP_UNCERTAINTY = 0.261
+PERIOD = float(os.environ.get("CLK_PERIOD_NS", "8.695"))
+SETUP_UNCERTAINTY = float(os.environ.get("CLK_SETUP_NS", "0.261"))
 HOLD_UNCERTAINTY = 0.05
 CORNERS = ("slow", "fast")
 STDCELL = {"slow": "sg13g2_stdcell_slow_1p08V_125C.lib", "fast": "sg13g2_stdcell_fast_1p32V_m40C.lib"}

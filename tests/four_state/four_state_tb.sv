@@ -94,6 +94,13 @@ module four_state_tb;
   string       first_unknown = "";
   string       problem = "";
 
+  // In a netlist scan_out is the last flop of each chain, and a chain may end on a datapath flop
+  // that has no reset. +scan_chains counts its unknown samples apart and leaves them unjudged.
+  logic        scan_chains = 1'b0;
+  int          scan_unknowns = 0;
+  logic [7:0]  scan_unknown_bits = 8'h00;
+  realtime     scan_last_unknown = 0.0;
+
   int          beats_in = 0;
   int          beats_out = 0;
   int          mismatches = 0;
@@ -120,6 +127,22 @@ module four_state_tb;
     end
   endtask
 
+  // check scan_out, apart in a netlist
+  task automatic check_scan_out();
+    if (!$isunknown(scan_out)) begin
+      return;
+    end
+    if (!scan_chains) begin
+      note_unknown($sformatf("scan_out is %b", scan_out));
+      return;
+    end
+    scan_unknowns++;
+    scan_last_unknown = $realtime;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if ($isunknown(scan_out[bit_index])) scan_unknown_bits[bit_index] = 1'b1;
+    end
+  endtask
+
   // count core cycles after the release
   always @(posedge clk) begin
     if (released) begin
@@ -135,7 +158,7 @@ module four_state_tb;
       if ($isunknown(m_axis_tvalid)) note_unknown($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
       if ($isunknown(m_axis_tlast)) note_unknown($sformatf("m_axis_tlast is %b", m_axis_tlast));
       if ($isunknown(m_axis_tuser)) note_unknown($sformatf("m_axis_tuser is %b", m_axis_tuser));
-      if ($isunknown(scan_out)) note_unknown($sformatf("scan_out is %b", scan_out));
+      check_scan_out();
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) begin
         note_unknown($sformatf("m_axis_tdata is %b while m_axis_tvalid is high", m_axis_tdata));
       end
@@ -147,7 +170,7 @@ module four_state_tb;
     if (checking) begin
       samples++;
       if ($isunknown(reg_ack)) note_unknown($sformatf("reg_ack is %b", reg_ack));
-      if ($isunknown(scan_out)) note_unknown($sformatf("scan_out is %b", scan_out));
+      check_scan_out();
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
         note_unknown($sformatf("reg_rdata is %h while reg_ack is high", reg_rdata));
       end
@@ -315,6 +338,7 @@ module four_state_tb;
   endtask
 
   initial begin
+    scan_chains = $test$plusargs("scan_chains");
     load_case();
     if (problem != "") begin
       $display("FOUR-STATE FAIL: %s", problem);
@@ -351,6 +375,10 @@ module four_state_tb;
     checking = 1'b0;
     $display("%0.3f ns: %0d clk cycles after the release, %0d output samples, %0d unknown",
              $realtime, cycle, samples, unknowns);
+    if (scan_chains) begin
+      $display("scan_out not judged: unknown in %0d samples, bits %b, the last at %0.3f ns",
+               scan_unknowns, scan_unknown_bits, scan_last_unknown);
+    end
 
     // judge the run
     if (unknowns > 0) begin
