@@ -224,7 +224,41 @@ function:
 eco-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
-ci: model-test four-state function eco-function eco-except-test ci-flow early grade-function grade-ci-flow
+# Reset and CONFIG handshake bench, and its failing case
+# The bench is an [[extra_bench]] of every configuration. The bad case keeps
+# the CONFIG request through a register-port reset, which the main bench's
+# reset runs do not catch.
+.PHONY: reset-bench reset-bench-test unit-counters unit-counters-test
+reset-bench:
+	BENCH_TOP=reset_handshake_tb BENCH_OUT=build/reset_bench scripts/run_bench.sh
+
+reset-bench-test:
+	@mkdir -p build/reset_bench_bad
+	@echo "reset-bench-test: the CONFIG request held through a register reset must fail the bench"
+	@if BENCH_TOP=reset_handshake_tb BENCH_OUT=build/reset_bench_bad scripts/run_bench.sh \
+	  --patch tests/cases/config_request_held/register_port.patch > build/reset_bench_bad.log 2>&1; then \
+	  echo "reset-bench-test: FAIL the held request passed"; exit 1; fi
+	@grep -q "0 passed, 3 failed" build/reset_bench_bad.log || \
+	  { echo "reset-bench-test: FAIL not every run failed"; exit 1; }
+	@echo "reset-bench-test: PASS"
+
+# Unit bench of the counter bank past 2^16 failed blocks, on the 1.1 module
+# The sign-off's mutant draw runs no unit bench, so this one and its failing
+# case (bit 16 of the FAILED_BLOCKS increment stuck at 0) run here.
+unit-counters: eco-sources
+	OUT=build/unit/counters tests/unit/counters/run.sh
+
+unit-counters-test: eco-sources
+	@mkdir -p build/unit
+	@echo "unit-counters-test: bit 16 of the FAILED_BLOCKS increment stuck at 0 must fail the bench"
+	@if OUT=build/unit/counters_bad tests/unit/counters/run.sh --patch tests/cases/counter_bank_bit16/counter_bank.patch \
+	  > build/unit/counters_bad.log 2>&1; then echo "unit-counters-test: FAIL the mutant passed"; exit 1; fi
+	@grep -q "0 passed, 3 failed" build/unit/counters_bad.log || \
+	  { echo "unit-counters-test: FAIL not every seed failed"; exit 1; }
+	@echo "unit-counters-test: PASS"
+
+ci: model-test four-state reset-bench reset-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
+  ci-flow early grade-function grade-ci-flow
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \

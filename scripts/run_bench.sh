@@ -21,20 +21,33 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-RUNS=(
-  "+test=workload"
-  "+test=latency"
-  "+test=depths +seed=3"
-  "+test=lengths +seed=4"
-  "+test=review +seed=5"
-  "+test=registers +seed=6"
-  "+test=resets_core +seed=7"
-  "+test=resets_register +seed=8"
-  "+test=resets_both +seed=9"
-  "+test=resets_transfer +seed=10"
-  "+test=resets_read +seed=11"
-  "+test=stress +seed=12"
-)
+# BENCH_TOP=reset_handshake_tb runs the reset and CONFIG handshake bench instead
+BENCH_TOP=${BENCH_TOP:-kourou_rsd_tb}
+case "$BENCH_TOP" in
+  kourou_rsd_tb)
+    BENCH_FILE=tb/kourou_rsd_tb.sv
+    RUNS=(
+      "+test=workload"
+      "+test=latency"
+      "+test=depths +seed=3"
+      "+test=lengths +seed=4"
+      "+test=review +seed=5"
+      "+test=registers +seed=6"
+      "+test=resets_core +seed=7"
+      "+test=resets_register +seed=8"
+      "+test=resets_both +seed=9"
+      "+test=resets_transfer +seed=10"
+      "+test=resets_read +seed=11"
+      "+test=stress +seed=12"
+    ) ;;
+  reset_handshake_tb)
+    BENCH_FILE=tests/bench/reset_handshake_tb.sv
+    RUNS=("+seed=1" "+seed=2" "+seed=3") ;;
+  *)
+    echo "unknown BENCH_TOP $BENCH_TOP"
+    echo "0 passed, 1 failed"
+    exit 2 ;;
+esac
 
 # RTL in tool order: package first, then the rest alphabetically (RTL_FILES replaces the list)
 if [ -n "${RTL_FILES:-}" ]; then
@@ -78,8 +91,8 @@ models=(
 # build, with a compiler cache where one is installed
 command -v ccache > /dev/null && export OBJCACHE=ccache
 echo "building the bench in $OUT/obj"
-if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kourou_rsd_tb \
-    -Mdir "$OUT/obj" -o kourou_rsd_tb "${rtl[@]}" "${models[@]}" tb/kourou_rsd_tb.sv \
+if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module "$BENCH_TOP" \
+    -Mdir "$OUT/obj" -o "$BENCH_TOP" "${rtl[@]}" "${models[@]}" "$BENCH_FILE" \
     > "$OUT/logs/build.log" 2>&1; then
   grep -E "%Error" "$OUT/logs/build.log" | head -20
   echo "build failed, see $OUT/logs/build.log"
@@ -121,7 +134,7 @@ for run in "${selected[@]}"; do
   log="$OUT/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$OUT/obj/kourou_rsd_tb" $run "${extra[@]}" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  "$OUT/obj/$BENCH_TOP" $run "${extra[@]}" "+period_ns=$PERIOD_NS" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^$' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then

@@ -106,3 +106,9 @@ built = "build/views/kourou_rsd_func.sdc"
 [[rebuilt]]
 committed = "views/kourou_rsd_shift.sdc"
 built = "build/views/kourou_rsd_shift.sdc"
+
+# reset and CONFIG handshake bench
+[[extra_bench]]
+top = "reset_handshake_tb"
+files = ["tests/bench/reset_handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

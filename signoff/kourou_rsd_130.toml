@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["counters.read_holding[*]_reg"]
 reason = "the counter value is held in clk from before the acknowledge toggles until the next request, and reg_rdata loads it only on the synchronized acknowledge"
 
+# reset and CONFIG handshake bench
+[[extra_bench]]
+top = "reset_handshake_tb"
+files = ["tests/bench/reset_handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # register phase sweep near the grade's period
 # At 7.692 ns the clk and reg_clk phases repeat every 100 ns, which the main
 # run's sweep cannot cover (signoff/pending). This run sets a period 0.1% longer,

@@ -427,3 +427,9 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 746
+
+# reset and CONFIG handshake bench
+[[extra_bench]]
+top = "reset_handshake_tb"
+files = ["tests/bench/reset_handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

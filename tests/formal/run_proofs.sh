@@ -16,6 +16,9 @@ JOBS=(
   "row_index.sby prove PASS"
   "row_index.sby cover PASS"
   "row_index_bad.sby - FAIL"
+  "reset_handshake.sby prove PASS"
+  "reset_handshake.sby cover PASS"
+  "reset_handshake_bad.sby - FAIL"
 )
 
 for tool in sby yosys yosys-smtbmc yices-smt2; do
