@@ -666,9 +666,11 @@ grade-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_130.toml --only lock,design,bench --out build/signoff/grade_function
 
 # Own checks of the grade's routed block and views
+# The model check runs last in grade-signoff, after the sign-off run and the
+# checks that read its reports, because it stands in signoff/pending.
 grade-checks: eco-sources floorplan
 	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
-	  utilization fanout-registers check-model check-model-test lef-antenna-test four-state-netlist four-state-netlist-test \
+	  utilization fanout-registers lef-antenna-test four-state-netlist four-state-netlist-test \
 	  $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
 
 # Whole sign-off of the grade under its own configuration
@@ -676,6 +678,7 @@ grade-signoff: grade-checks
 	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_130.toml --out build/signoff/grade_full $(SIGNOFF_FLAGS)
 	$(GRADE_MAKE) current-density sram-window sram-window-test $(GRADE_OWN)
 	$(GRADE_MAKE) clock-tree $(GRADE_OWN) $(GRADE_LEAD)
+	$(GRADE_MAKE) check-model check-model-test $(GRADE_OWN)
 
 # Release bars of the grade, on its signed-off build
 grade-release: eco-sources floorplan
