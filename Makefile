@@ -676,9 +676,16 @@ grade-checks: eco-sources floorplan
 # Whole sign-off of the grade under its own configuration
 grade-signoff: grade-checks
 	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_130.toml --out build/signoff/grade_full $(SIGNOFF_FLAGS)
-	$(GRADE_MAKE) current-density sram-window sram-window-test $(GRADE_OWN)
-	$(GRADE_MAKE) clock-tree $(GRADE_OWN) $(GRADE_LEAD)
+	$(GRADE_MAKE) current-density $(GRADE_OWN)
+	$(MAKE) grade-window
 	$(GRADE_MAKE) check-model check-model-test $(GRADE_OWN)
+
+# SRAM lead window derived on the grade's layout, and its leads held to it
+# Both read the parasitics of the grade's whole sign-off run.
+.PHONY: grade-window
+grade-window: eco-sources floorplan
+	$(GRADE_MAKE) sram-window sram-window-test $(GRADE_OWN)
+	$(GRADE_MAKE) clock-tree $(GRADE_OWN) $(GRADE_LEAD)
 
 # Release bars of the grade, on its signed-off build
 grade-release: eco-sources floorplan
