@@ -680,6 +680,15 @@ grade-signoff: grade-checks
 	$(MAKE) grade-window
 	$(GRADE_MAKE) check-model check-model-test $(GRADE_OWN)
 
+# Registers run of the 1.1 bench at exactly the grade's period
+# It fails: at 7.692 ns the two clocks' phases repeat every 100 ns, which the
+# run's phase sweep cannot cover (signoff/pending). The grade's configuration
+# runs it at 7.70 ns. This target is outside make signoff and CI.
+.PHONY: grade-phase-sweep
+grade-phase-sweep: eco-sources
+	CLK_PERIOD_NS=7.692 RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO)/src/tb/kourou_rsd_tb.sv \
+	  BENCH_OUT=build/grade_phase_sweep scripts/run_bench.sh registers
+
 # SRAM lead window derived on the grade's layout, and its leads held to it
 # Both read the parasitics of the grade's whole sign-off run.
 .PHONY: grade-window

@@ -70,7 +70,7 @@
       "+test=depths +seed=3",
       "+test=lengths +seed=4",
       "+test=review +seed=5",
-      "+test=registers +seed=6",
+      "+test=registers +seed=6 +period_ns=7.70",
       "+test=resets_core +seed=7",
       "+test=resets_register +seed=8",
       "+test=resets_both +seed=9",

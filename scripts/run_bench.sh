@@ -21,11 +21,12 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# BENCH_TOP=reset_handshake_tb runs the reset and CONFIG handshake bench instead
+# BENCH_TOP=reset_handshake_tb runs the reset and CONFIG handshake bench instead, and
+# BENCH_FILE another copy of the main bench (release 1.1's)
 BENCH_TOP=${BENCH_TOP:-kourou_rsd_tb}
 case "$BENCH_TOP" in
   kourou_rsd_tb)
-    BENCH_FILE=tb/kourou_rsd_tb.sv
+    BENCH_FILE=${BENCH_FILE:-tb/kourou_rsd_tb.sv}
     RUNS=(
       "+test=workload"
       "+test=latency"

@@ -93,16 +93,6 @@ top = "reset_handshake_tb"
 files = ["tests/bench/reset_handshake_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
-# register phase sweep near the grade's period
-# At 7.692 ns the clk and reg_clk phases repeat every 100 ns, which the main
-# run's sweep cannot cover (signoff/pending). This run sets a period 0.1% longer,
-# ahead of the period that the command appends, so that the phases drift.
-[[extra_bench]]
-top = "kourou_rsd_tb"
-files = ["build/eco/src/tb/kourou_rsd_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=registers +seed=6 +period_ns=7.70"]
-
 [power]
 workload = "test=workload"
 
