@@ -171,3 +171,54 @@ RTL*.
      - serious
      - Degree = L is part of the success test. Fixed in the rule and the model.
      - review, and model tests with such a pattern
+
+130 MHz grade
+=============
+
+The plan's section on the 130 MHz grade and its limits were read against the grade's budgets
+and modes, in the same way, before the grade was built. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The limits hold ``cells = 64000``, which the size check takes as the planned size and
+       allows 1.5 times in logic cells. A synthesis of 70,000 logic cells at 7.692 ns would
+       pass it, while the plan spoke of 64,000 as the ceiling.
+     - serious
+     - The grade is held to at most 64,000 cells at synthesis and reported beside 1.0's 46,523,
+       with the cause of any growth. The limits keep the entry of 1.0, so both grades are held
+       alike.
+     - the size figure of the grade's whole sign-off run, beside 1.0's
+   * - G2
+     - The 1.0 floorplan started at 54.3%. With 10% more cell area at 7.692 ns the same outline
+       starts at about 57%, and the floorplan check's one-point band around 54% fails the
+       grade's first placement.
+     - minor
+     - The outline is fixed by the drop-in requirement. The floorplan check holds the grade to
+       the 1.0 die, core, keep-out and macros instead of the band, reports its start against
+       54%, and the final utilization stays at most 70%.
+     - the floorplan check (``--outline``) in CI and on the routed grade, and ``make
+       utilization``
+   * - G3
+     - Only the ``func`` entry of the limits names ``reg_*``, so in ``shift`` the register port
+       falls to the all-port entry of 16 ns in and 18 ns out, not half of the 40 ns period.
+     - minor
+     - No change. Every port has 16 ns in and 18 ns out in ``shift``, the register port carries
+       no transfer there, and both grades keep the shift constraints that 1.0 signed off.
+     - shift timing in each whole run
+   * - G4
+     - The plan named two SRAM lead aims, about 0.7 ns in its memories section and 1.0 ns for
+       the grade. 0.7 ns lies only 0.07 ns above the hold floor of 0.63 ns.
+     - minor
+     - The grade aims at the specification's 1.0 ns at the slow corner, with its definition of
+       the lead (mean register arrival less the SRAM clock pin's). The window bounds carry the
+       skew of each pin pair.
+     - ``make sram-window`` on the grade's routed layout, and ``make clock-tree`` holding the
+       leads to that window

@@ -107,6 +107,67 @@ The clock insertion delays, power and IR figures in the sections below are those
 of one ``clk`` period, which the 1.1 layout meets.
 
 
+130 MHz grade views
+-------------------
+
+The 130 MHz grade runs ``clk`` at 7.692 ns with the 1.1 function (*Kourou-RSD specification*,
+130 MHz grade). It drops into the place of the 115 MHz block: the module and the LEF macro are
+both ``kourou_rsd``, and the outline, pin shapes and order, keep-out, obstructions and supply
+straps are those of 1.0. A chip uses one grade for both channels. ``make grade-views`` writes
+its views to ``build/grade130/views/`` with the same file names, and the text views are
+committed under ``views/130/``. ``make grade-finish`` builds its layout and GDS.
+
+What differs from the 1.0 views, by a comparison of the committed files:
+
+* LEF: only the antenna gate areas of 11 input pins (``reg_addr[4]``, eight ``reg_wdata``
+  bits, ``s_axis_tvalid``, ``scan_en`` and ``scan_in[0]``), because another cell sits behind
+  each. ``s_axis_tvalid`` now reaches 0.7254 um2 of gate on Metal3, against 0.1807 um2. Pin
+  shapes, layers, order and obstructions are the same.
+* SDC: ``clk`` has a period of 7.692 ns and a setup uncertainty of 0.231 ns. The stream inputs
+  and ``m_axis_tready`` have 3.077 ns, the stream outputs and ``s_axis_tready`` 3.462 ns, and
+  ``rst_n``, ``reg_rst_n`` and the crossings between the clocks are bounded by 7.692 ns. The
+  register port and ``shift`` are as in 1.0.
+* Liberty: every arc was measured again on the new layout. At the slow corner the largest
+  stream input setup arc is 1.573 ns (1.0: 1.875 ns), the largest stream clock-to-output arc
+  2.850 ns (3.435 ns), the largest ``reg_*`` input setup arc 1.348 ns (2.038 ns) and the
+  largest reset recovery arc 1.988 ns (2.262 ns). The register port outputs stay within 30 ps
+  of 1.0 and the stream input hold arcs within 40 ps. 100 of the 111 pins have an arc that
+  moved by more than 20 ps.
+
+The grade's clock insertion delays, measured by ``make grade-window`` on its layout with
+nominal extraction, are these (min, mean and max, ns):
+
+.. list-table:: Clock insertion delay of the 130 MHz grade (ns)
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Clock
+     - Sinks
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, −40 C
+   * - ``clk``
+     - 4,494 register clock pins
+     - 1.737, 1.847, 1.972
+     - 0.772, 0.824, 0.899
+   * - ``clk``
+     - 5 SRAM clock pins
+     - 0.633, 0.688, 0.739
+     - 0.307, 0.328, 0.346
+   * - ``reg_clk``
+     - 84 register clock pins
+     - 1.854, 1.860, 2.002
+     - 0.809, 0.813, 0.865
+
+Sign-off's timer puts the ``clk`` register mean at 1.905 ns (slow) and 0.799 ns (fast).
+
+Power scales with the clock. On the workload run the grade draws 36.6 mW (1.0: 32.5 mW), of
+which 11.2 mW is the clock tree (10.0 mW) and 5.3 mW the SRAMs (4.7 mW), so the supply current
+at 1.2 V is about 30.5 mA (27.1 mA). Its static IR drop is 0.065% (0.79 mV), against 0.036% for
+1.0, and stays far inside the 3% that your grid shares with it. These figures are those of the
+working build of the grade (*The 130 MHz grade: first builds*). The release figures are in the
+README's targets table.
+
+
 Placement and pins
 ==================
 
@@ -129,7 +190,7 @@ Clocks
 
 Provide these clocks:
 
-* ``clk``, 115 MHz from the chip PLL, entering on the north edge
+* ``clk``, 115 MHz from the chip PLL (130 MHz for the 130 MHz grade), entering on the north edge
 * ``reg_clk``, 50 MHz, asynchronous to ``clk``, from the register controller's clock
 * in scan shift, 25 MHz from the tester on both clock pins, from one source
 

@@ -1033,6 +1033,124 @@ Signals and clocks route on Metal2 to Metal5. TopMetal1 carries only the supply 
 the block does not use TopMetal2.
 
 
+130 MHz grade
+=============
+
+The 130 MHz grade carries a 1 Gbit/s coded downlink, which needs 125 MHz at one byte a cycle.
+It has the function of release 1.1, taken from the same patched sources, and is built afresh
+from synthesis by the same stage scripts and constraint files with its own period and stream
+budgets. It takes the place of the 115 MHz block on the chip, so the outline, pin shapes and
+order, keep-out and supply straps are those of 1.0, and the module and the LEF macro keep the
+name ``kourou_rsd``. Its sign-off configuration is ``signoff/kourou_rsd_130.toml``.
+
+.. list-table:: Budgets of the two grades
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 115 MHz (1.0, 1.1)
+     - 130 MHz grade
+   * - ``clk`` period, setup uncertainty (3%)
+     - 8.695 ns, 0.261 ns
+     - 7.692 ns, 0.231 ns
+   * - hold uncertainty, OCV
+     - 0.05 ns, 5%
+     - 0.05 ns, 5%
+   * - stream inputs and ``m_axis_tready`` (40%)
+     - 3.5 ns
+     - 3.077 ns
+   * - stream outputs and ``s_axis_tready`` (45%)
+     - 3.9 ns
+     - 3.462 ns
+   * - register port, ``reg_clk`` at 50 MHz
+     - 10 ns each way
+     - 10 ns each way
+   * - ``shift`` at 25 MHz, every port
+     - 16 ns in, 18 ns out
+     - 16 ns in, 18 ns out
+   * - bound on the resets and the crossings between the clocks
+     - 8.695 ns
+     - 7.692 ns
+   * - ``clk`` register spread at the slow corner
+     - at most 0.35 ns
+     - at most 0.30 ns (4% of the period)
+   * - cycles per codeblock, retries, correction latency
+     - 2,040, 2, at most 10 cycles
+     - the same, in cycles
+
+Make passes the period, the setup uncertainty and the stream budgets to every stage and check
+through the environment (``CLK_PERIOD_NS``, ``CLK_SETUP_NS``, ``STREAM_INPUT_NS`` and
+``STREAM_OUTPUT_NS``), and the sign-off configuration gives them to the constraint files as
+mode variables. Without them the constraints hold the 115 MHz values, so the 1.0 build is not
+changed.
+
+Margins
+-------
+
+A register-to-register path of the 1.0 layout loses 1.003 ns of period and gains 0.030 ns of
+uncertainty, so any path under +0.97 ns in 1.0 would fail as it stands. The stream budgets
+scale with the period, and an input path keeps 60% of the period less the uncertainty for its
+logic. The grade is therefore synthesized, placed, clocked and repaired for 7.692 ns, and
+nothing of the 1.0 layout is reused but its floorplan script and its pins. The expected limits
+were the solver loop and the coefficient and enable fanout to the lanes. On the grade's layout
+the worst setup path at the slow corner is the stream input ``s_axis_tvalid`` into the block
+buffer's control registers, as the plan expected for the input budget, and no RTL change was
+needed.
+
+The grade keeps the 1.0 outline, which 54% sized for 1.0's synthesis. Its own starting
+utilization is reported against 54% but not held to the one-point band, and the final
+utilization stays at most 70%. The cell count at synthesis is held to at most 64,000 and
+reported beside 1.0's 46,523.
+
+SRAM leads of the grade
+-----------------------
+
+The lead window is set by hold, which the period does not move. The setup bounds move with
+the period. The frame buffer read needs a lead of at least 0.0 ns instead of −0.98 ns, and the
+macro inputs allow about 5.3 ns. The lead aim stays at 1.0 ns at the slow corner, with the lead
+defined as in SRAM clock branch. ``make grade-window`` derives the window again on the grade's
+routed layout and holds the routed leads to it.
+
+.. list-table:: Lead window on the grade's layout, slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound
+     - Binding pin
+     - Lead
+   * - hold at the macro inputs, slow corner
+     - syndrome store A_DIN[18]
+     - L ≥ 0.78 ns
+   * - hold at the macro inputs, fast corner, carried to the slow lead
+     - syndrome store A_DIN[18]
+     - L ≥ 0.82 ns
+   * - hold at the capture registers, fast corner, carried to the slow lead
+     - error map A_DOUT[8]
+     - L ≤ 4.01 ns
+   * - read setup at the capture registers, slow corner
+     - frame buffer 2 A_DOUT[31]
+     - L ≥ 0.01 ns
+   * - setup at the macro inputs, slow corner
+     - frame buffer 0 A_MEN
+     - L ≤ 5.28 ns
+
+The window of the slow lead is 0.82 to 4.01 ns, against 0.83 to 3.99 ns derived on the 1.0
+layout.
+
+Testbench at 7.692 ns
+---------------------
+
+The bench counts cycles, so its goals are the same for both grades. Its registers run waits,
+for each of eight windows of an eighth of the ``clk`` period, up to 40 ``reg_clk`` cycles for a
+``reg_clk`` edge inside the window. At 7.692 ns five ``reg_clk`` periods equal thirteen ``clk``
+periods to within 4 ps, so over those 40 cycles the edges take only five phases 1.54 ns apart,
+and a window that falls between two of them stays empty. In the chip the two clocks come from
+different sources and drift. The grade's configuration therefore runs registers at 7.70 ns,
+within the 1% of the period that sign-off allows, where the phases drift by 0.1 ns every
+100 ns. Every other run is at 7.692 ns. ``make grade-phase-sweep`` runs registers at exactly
+7.692 ns, and it fails.
+
+
 Testbench runs
 ==============
 
@@ -1118,14 +1236,19 @@ under ``tests/cases`` on which it must fail.
      - every chain traced from the final netlist returns its ``scan_in`` pattern at
        ``scan_out`` after exactly its length, in Verilator and in Icarus
    * - four-state reset
-     - no control output is unknown after both resets, in Icarus
+     - no control output is unknown after both resets, in Icarus, on the RTL and on the final
+       netlist with the kit's cell and SRAM models (``scan_out`` is reported apart on the
+       netlist, since five chains end on flops without a reset)
    * - floorplan
      - the keep-out holds no cell, wire, pin or grid, pins are on their sides, macros face
-       their logic, and the chains pass from ``reg_clk`` to ``clk`` through the lockup latch
+       their logic, the supply straps lie where *Kourou-RSD integration notes*, Power, puts
+       them, and the chains pass from ``reg_clk`` to ``clk`` through the lockup latch. For the
+       130 MHz grade the die, core and macros must also equal those of the 1.0 floorplan.
    * - clock tree
      - both clocks reach their registers at both corners, the registers' arrivals of each clock
-       lie within 0.35 ns of each other at both corners, and each SRAM clock pin leads the
-       register mean by 0.63 to 3.58 ns at the slow corner (SRAM clock branch)
+       lie within 0.35 ns of each other at both corners (0.30 ns for the 130 MHz grade), and
+       each SRAM clock pin leads the register mean by 0.63 to 3.58 ns at the slow corner (SRAM
+       clock branch), or for the grade by the window derived on its own layout
    * - utilization
      - (standard cells + macros) over (core − keep-out) is at most 70% in the final layout
    * - current density

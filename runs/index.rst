@@ -266,3 +266,48 @@ the first two were stopped before drc. Area is the sign-off's cell area of the E
      - 0
      - 0
      - 858,378
+
+The 130 MHz grade's runs are recorded in *The 130 MHz grade: first builds*, and were made in
+the working tree. Its figures are the route and ECO stages' own until the whole sign-off run,
+whose figures are sign-off's. The layout picture is ``kourou_rsd_130.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 9 9 9 9 9 9
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first build
+     - 5edab1a
+     - clock tree stage, stopped on the SDC's period variable
+     - +0.080 (placed)
+     - 0.00
+     - not judged
+     - not routed
+     - not routed
+     - 796,783
+   * - first build, clock tree stage fixed
+     - 5edab1a
+     - final database; views named wrongly
+     - +0.459
+     - 0.00
+     - +0.056
+     - 0
+     - 0
+     - not read
+   * - SDC names fixed, whole sign-off
+     - e85bb2f
+     - whole sign-off, registers run open, coverage and mutants stopped
+     - +0.664
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 852,913
