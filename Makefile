@@ -666,11 +666,12 @@ grade-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_130.toml --only lock,design,bench --out build/signoff/grade_function
 
 # Own checks of the grade's routed block and views
-# The model check runs last in grade-signoff, after the sign-off run and the
-# checks that read its reports, because it stands in signoff/pending.
+# The model check and the four-state check of the netlist run last in
+# grade-signoff, after the sign-off run and the checks that read its reports,
+# because both stand in signoff/pending.
 grade-checks: eco-sources floorplan
 	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
-	  utilization fanout-registers lef-antenna-test four-state-netlist four-state-netlist-test \
+	  utilization fanout-registers lef-antenna-test four-state-netlist-test \
 	  $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
 
 # Whole sign-off of the grade under its own configuration
@@ -678,7 +679,7 @@ grade-signoff: grade-checks
 	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_130.toml --out build/signoff/grade_full $(SIGNOFF_FLAGS)
 	$(GRADE_MAKE) current-density $(GRADE_OWN)
 	$(MAKE) grade-window
-	$(GRADE_MAKE) check-model check-model-test $(GRADE_OWN)
+	$(GRADE_MAKE) check-model check-model-test four-state-netlist $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
 
 # Registers run of the 1.1 bench at exactly the grade's period
 # It fails: at 7.692 ns the two clocks' phases repeat every 100 ns, which the

@@ -391,6 +391,12 @@ The block's sign-off left these items unchecked. Cover them in the chip's own ch
      - 116 of 14,910 compare points (coefficient loads of the Chien lanes) rest on 20,000
        random cycles rather than on a proof. Include the block's netlist in your gate-level
        simulation.
+   * - unknowns in a gate-level simulation of the 130 MHz grade
+     - In a four-state simulation of the grade's netlist, ``s_axis_tready`` turns unknown after
+       the first decoded block, because the gates carry the unknown start of lane datapath
+       registers into the flag queue where the RTL masks it. The 1.0 and 1.1 netlists do not
+       show it. Start the grade's datapath registers from random values in your gate-level
+       simulation, as the block's own gate-level runs do.
 
 
 Start-up
