@@ -311,3 +311,14 @@ whose figures are sign-off's. The layout picture is ``kourou_rsd_130.png``.
      - 0
      - 0
      - 852,913
+   * - release 1.2, clean checkout
+     - 133338d
+     - whole sign-off with record, release run
+     - +0.664
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 852,913
+
+The release run is recorded in *Release 1.2: the 130 MHz grade*.

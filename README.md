@@ -16,45 +16,49 @@ PASS on a build of everything from a clean checkout, with the project's own chec
 (run record *Release 1.0* in `runs/`). The layout is the one whose clock tree is built from
 its sinks (run record *Clock tree designed from its sinks*). Release 1.1 adds the FAILED_BLOCKS
 counter by a functional ECO on that layout; its sign-off is open on one item (see Release 1.1).
+Release 1.2 adds a 130 MHz grade of the 1.1 block, built afresh for a 7.692 ns `clk` in the same
+outline and pins (see Release 1.2).
 
 ## Targets and results
 
 The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
-65cc088 (*Release 1.0*), and 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
-ECO*).
+65cc088 (*Release 1.0*), 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
+ECO*), and the 130 MHz grade from commit 133338d (*Release 1.2: the 130 MHz grade*). The
+grade's period, stream budgets, spread limit and lead window are its own, and the rest of its
+column is held to the same specification.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Check |
-| --- | --- | --- | --- | --- |
-| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | bench `test=workload` |
-| codeword retries per codeblock | at least 2 | 2 | 2 | bench `test=workload` |
-| correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | slack |
-| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | `make clock-tree` |
-| SRAM clock lead, slow corner | 0.63 to 3.58 ns | 1.13 to 1.20 ns | 1.13 to 1.20 ns | `make clock-tree` |
-| DRC, LVS, antennas | clean | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | `make current-density` |
-| power on the workload run | reported | 32.5 mW | 32.6 mW | power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | `make utilization` |
-| die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | goals, placement |
-| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules (working tree) | mutants, `make eco-mutants` |
-| final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | equiv |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | rtl |
-| hand-off views against a clean build | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | `make check-model` |
-| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | `make four-state`, `make eco-four-state` |
-| ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) | frozen, goals |
-| ECO: scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | `final-floorplan`, `scan-shift` |
-| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes | `make eco` |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 130 MHz grade | Check |
+| --- | --- | --- | --- | --- | --- |
+| cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | 2,040 (registers at 7.70 ns) | bench `test=workload` |
+| codeword retries per codeblock | at least 2 | 2 | 2 | 2 | bench `test=workload` |
+| correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | 8 | bench `test=latency` |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | 46,574 at synthesis (at most 64,000) | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.664 ns (`func`, slow, `s_axis_tvalid`) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.076 ns (fast) | slack |
+| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | electrical |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 130 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.236 ns (0.250 ns); at most 0.30 ns | `make clock-tree` |
+| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.13 to 1.24 ns, inside 0.819 to 4.007 ns derived on its layout | `make clock-tree` |
+| DRC, LVS, antennas | clean | clean | clean | clean | drc, lvs, antenna |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.065% (0.79 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.138 of the limit (Metal1) | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.6 mW | power |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.3% at the floorplan (reported against 54%), 63.7% final (at most 70%) | `make utilization` |
+| die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | the same die, pins and straps | goals, placement |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules (working tree) | 96.7% and 90.0% | mutants, `make eco-mutants` |
+| final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | equiv |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | rtl |
+| hand-off views against a clean build | equal | equal | equal | equal | rebuilt |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | 21 ps on the slow setup arc of `s_axis_tvalid` (pending), every other port within 2 ps | `make check-model` |
+| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown after the first block (pending) | `make four-state`, `make eco-four-state` |
+| ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) |  | frozen, goals |
+| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | `final-floorplan`, `scan-shift` |
+| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes |  | `make eco` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
-the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0 and
-`kourou_rsd_eco` for 1.1, which the sign-off's record check compares with each later run.
+the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0,
+`kourou_rsd_eco` for 1.1 and `kourou_rsd_130` for the grade, which the sign-off's record check compares with each later run.
 
 ## Release 1.0
 
@@ -117,6 +121,45 @@ counter) and hold stayed at +0.088 ns. From the 1.0 final database to the ECO's 
 minutes at 8 threads. `eco-four-state` was added after the release run, and its pass is from
 the working tree of commit 4ff38dc.
 
+## Release 1.2
+
+Release 1.2 adds a 130 MHz grade of the 1.1 block for a 1 Gbit/s coded downlink (*Kourou-RSD
+specification*, 130 MHz grade). It has the 1.1 function, is built afresh from synthesis for a
+7.692 ns `clk`, and drops into the place of 1.0 on the chip: the same die, pin shapes and
+order, keep-out and supply straps, and the module and LEF macro `kourou_rsd`. The 115 MHz
+releases are not changed.
+
+- The period, the setup uncertainty and the stream budgets are variables of the stage scripts
+  and constraints, with 1.0's values as defaults. The grade's SDC comes from the same
+  constraint files. The 1.0 synthesis, floorplan and placement rebuilt with the new scripts are
+  byte for byte the released ones, and the release run's rebuilt and record checks compare
+  1.0's views and figures.
+- `make grade-place`, `make grade-finish` and `make grade-views` build the grade in
+  `build/grade130/` from the 1.1 sources (`make grade-<stage>` for any stage). Its floorplan
+  copies every pin shape from the 1.0 floorplan.
+- `signoff/kourou_rsd_130.toml` includes the locked limits of the grade, gives the constraint
+  files the grade's settings as mode variables, and holds the pins, pin order and outline to
+  the 1.0 final database with a `[frozen]` table. Its views are committed under `views/130/`.
+- `make grade-signoff` signs the grade off with its own checks, `make grade-release` runs its
+  release bars, and `make signoff` now builds and signs off 1.0, 1.1 and the grade, the grade
+  beside the other two.
+- Synthesis at 7.692 ns gives the same netlist as the 1.1 synthesis at 8.695 ns (46,574
+  cells, 51 over 1.0 for the FAILED_BLOCKS counter), since its longest path is estimated at
+  3.5 ns. The layout closed without an RTL change or a moved macro: the worst setup path is
+  `s_axis_tvalid` into the block buffer's control registers at +0.664 ns, and hold is
+  +0.076 ns (*The 130 MHz grade: first builds*).
+
+Release 1.2 was built from a clean checkout and run through `make signoff
+SIGNOFF_FLAGS=--record` and `make grade-release` (*Release 1.2: the 130 MHz grade*). Its
+figures come from commit 133338d. `signoff run signoff/kourou_rsd_130.toml --release` gave
+SIGNOFF PASS with 32 checks passed, and the grade's whole run SIGNOFF PASS with 31. The same
+build gave 1.0 SIGNOFF PASS again, with its views and recorded figures unchanged, and 1.1
+SIGNOFF OPEN on its equiv row as before. The grade is not signed off as a whole, because three
+of the project's own checks stand in `signoff/pending` (below): the model check of
+`s_axis_tvalid`, the four-state check of the final netlist, and the registers run at exactly
+7.692 ns. The grade's four-state check stopped its own checks in that run, so the rest of its
+steps were run by hand in the same clone, in the order that `grade-signoff` now has.
+
 ## RTL freeze
 
 The RTL in `rtl/` is frozen at commit 1204f3f, the last commit that changed it. Its whole
@@ -129,7 +172,8 @@ whole sign-off run.
 - The machine's EDA tools on `PATH`: Yosys (with `read_slang` built in), OpenROAD, Verilator 5,
   Icarus Verilog and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`).
 - `signoff`, the installed sign-off command. It is the project's sign-off: only `SIGNOFF PASS`
-  from `signoff run signoff/kourou_rsd.toml` signs the block off.
+  from `signoff run signoff/kourou_rsd.toml` (and for the grade `signoff/kourou_rsd_130.toml`)
+  signs the block off.
 - Python 3.9 or later with the standard library only, for the reference model.
 
 ## Test command
@@ -138,12 +182,16 @@ whole sign-off run.
 make ci
 ```
 
-This runs the model's tests, the four-state reset check in Icarus, `signoff run --only
+This runs the model's tests, the four-state reset check in Icarus, the reset and CONFIG
+handshake bench and the counter bank's unit bench with their failing cases, `signoff run --only
 lock,design,bench,coverage,mutants` (the bench, its coverage of the RTL and the mutants), the
 same lock, design and bench items of the release 1.1 configuration on the patched copy, the
-failing case of the ECO's swept-cell list check, the flow through global placement with the floorplan check (and its test on a broken floorplan),
-and `signoff run --early` on the placed database. `.ci/run` installs what it can and calls it.
-The testbench alone runs with `scripts/run_bench.sh`.
+failing case of the ECO's swept-cell list check, the flow through global placement with the
+floorplan check (and its tests on a broken floorplan and a moved strap), and `signoff run
+--early` on the placed database. For the 130 MHz grade it runs lock, design and bench, and the
+flow through global placement with the floorplan check and `--early`. On 5 cores shared with
+two layout builds it took 18 and 26 minutes. `.ci/run` installs what it can and calls it. The
+testbench alone runs with `scripts/run_bench.sh`.
 
 ## Building the block
 
@@ -160,10 +208,11 @@ its case on which it must fail:
 | Target | Check |
 | --- | --- |
 | `four-state` | no control output unknown after reset (Icarus) |
+| `four-state-netlist`, `four-state-netlist-test` | the same on the final netlist with the kit's cell and SRAM models |
 | `scan-shift`, `scan-shift-test` | every scan chain of the final netlist shifts its pattern through (Verilator and Icarus) |
-| `clock-tree`, `clock-tree-test` | insertion delay, spread (at most 0.35 ns) and slew by branch, SRAM lead |
+| `clock-tree`, `clock-tree-test` | insertion delay, spread (at most 0.35 ns, 0.30 ns for the grade) and slew by branch, SRAM lead |
 | `utilization`, `utilization-test` | (cells + macros) over the core less the keep-out |
-| `check-chains`, floorplan check | keep-out, pin sides, macro faces, chains and lockup latch on the routed design |
+| `check-chains`, floorplan check | keep-out, pin sides, macro faces, supply straps, chains and lockup latch on the routed design |
 | `current-density`, `current-density-test` | supply wires and vias against the LEF's DC current limits, from the IR check's tables |
 | `sram-window`, `sram-window-test` | SRAM clock lead window from the kit's Liberty tables and the measured paths |
 | `fanout-registers`, `fanout-registers-test` | registers with more than 20 loads, their placed slack and copies |
@@ -186,8 +235,19 @@ its case on which it must fail:
 The checks that read the 1.0 synthesis or placement alone (`fanout-registers`, `check-chains`)
 and the tests on committed cases run with the 1.0 build only.
 
+`grade-signoff` runs the same own checks on the grade, with the floorplan check holding the
+die, core and macros to the 1.0 floorplan (`--outline`) and reporting the starting utilization
+against 54%. `make grade-window` derives the SRAM lead window on the grade's layout and holds
+its leads to it. `make grade-phase-sweep` runs the bench's registers run at exactly 7.692 ns,
+which fails (Open items).
+
+| Target | Check |
+| --- | --- |
+| `reset-bench`, `reset-bench-test` | each reset at its minimum length in each cycle of a CONFIG transfer, and an access in the first cycle after it ends (`tests/bench/`) |
+| `unit-counters`, `unit-counters-test` | FAILED_BLOCKS and the other counters past 2^16 in a unit bench of `counter_bank` |
+
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make release` then applies
-the release bars in a run of its own, since the command does not record in a release run. `make proofs` runs the SymbiYosys proofs behind two mutant survivors, outside CI.
+the release bars in a run of its own, since the command does not record in a release run. `make proofs` runs the SymbiYosys proofs behind four mutant survivors, outside CI.
 
 ## Layout of the repository
 
@@ -201,9 +261,11 @@ the release bars in a run of its own, since the command does not record in a rel
 | `tests/unit/` | unit benches of the RTL |
 | `tests/scan_shift/` | harness of the scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `views/` | committed hand-off views (LEF, Liberty, SDC) of 1.0, written by `make views`, and of 1.1 under `views/1.1/`, written by `make eco-views` |
+| `views/` | committed hand-off views (LEF, Liberty, SDC) of 1.0, written by `make views`, of 1.1 under `views/1.1/`, written by `make eco-views`, and of the 130 MHz grade under `views/130/`, written by `make grade-views` |
+| `grade/` | the design file of the 130 MHz grade |
+| `tests/bench/` | the reset and CONFIG handshake bench, an extra bench of every configuration |
 | `eco/` | the release 1.1 patches of the RTL, model and bench, the design file of the patched copy, and the focused mutant list |
-| `tests/formal/` | proofs behind two mutant survivors |
+| `tests/formal/` | proofs behind four mutant survivors |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO's difference, layout, swept-cell and picture scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -211,7 +273,7 @@ the release bars in a run of its own, since the command does not record in a rel
 
 ## Open items and known weaknesses
 
-One row stands in `signoff/pending`, for release 1.1:
+Four rows stand in `signoff/pending`, one for release 1.1 and three for the 130 MHz grade:
 
 - `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 78 Chien lane value
   registers undecided when it compares the ECO's final netlist with the synthesis of the
@@ -221,15 +283,38 @@ One row stands in `signoff/pending`, for release 1.1:
   random patterns (the 78 among them) has the same next state in the 1.0 and 1.1 syntheses.
   The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
   rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
-  run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL.
+  run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL. The row was
+  tried again with `signoff` 1.6d, which leaves the same 78 registers undecided.
+- `grade-phase-sweep`, the grade's own key. The locked bench's registers run cannot run at
+  exactly 7.692 ns: its phase sweep waits 40 `reg_clk` cycles for an edge in each of eight
+  windows of an eighth of the `clk` period, and at 7.692 ns the two clocks' phases repeat every
+  100 ns on a grid of 1.54 ns, so some windows stay empty. The grade's configuration runs it at
+  7.70 ns, within the 1% of the period that sign-off allows, and `make grade-phase-sweep`
+  keeps the exact-period run, which fails. The bench is locked, so it is not changed.
+- `grade-check-model`, the grade's own key. `make check-model` finds the slow model's setup
+  arc of `s_axis_tvalid` 21 ps pessimistic against flat timing, against 20 ps allowed. Placement
+  repair put an sg13g2_buf_8 at that pin, and the model session leaves out the 5% late derate
+  of the port driver's 0.36 ns delay into it. No layout change was tried. `grade-signoff` runs
+  the model check last, so `make signoff` ends in an error on it after every other check.
+- `grade-four-state-netlist`, the grade's own key. On the grade's final netlist the four-state
+  check sees `s_axis_tready` unknown from the first decoded block on. The unknown enters the
+  control through the lanes' flag queue from lane datapath registers without a reset. The
+  netlist that the unchanged synthesis script makes of the 1.1 sources fails the same way
+  before any layout step, while the 1.0 synthesis and the 1.1 ECO netlist pass. Equiv and rtl
+  prove the grade's netlist equal to its RTL, and gatesim passes every run from random starts,
+  so this is taken for pessimism of the gates' unknowns, but it was not proved. This check
+  runs after the model check in `grade-signoff`.
 
 These are known weaknesses of the checks as run:
 
 - Release 1.1: the ECO difference keeps the 91 lane registers that its SAT sweep leaves
   undecided on random patterns; only `make eco-prove`, not sign-off, proves them. The focused
-  mutant draw leaves three survivors: bit 16 of the FAILED_BLOCKS increment (65,536 failed
-  blocks, out of a bench run's reach) and two resets of the register port's CONFIG handshake
-  (survivors 8 and 102), for which no test was written. The new flops' hold paths were read
+  mutant draw leaves three survivors, which sign-off still counts: bit 16 of the FAILED_BLOCKS
+  increment (15), which the counter bank's unit bench kills but which the draw cannot run, and
+  two resets of the register port's CONFIG handshake (8 and 102), which change no output under
+  a reset of the minimum length by a k-induction proof (`make proofs`, assumptions in
+  *Survivors of the release 1.1 draw*). The new reset bench did not kill them, but it kills a
+  CONFIG request held through a register reset, which the main bench's reset runs miss. The new flops' hold paths were read
   from sign-off's worst reported paths only. The reset recovery and `reg_addr` setup arcs of
   the 1.1 Liberty models grow by up to 0.85 ns and 0.21 ns (*Kourou-RSD integration notes*),
   and the resets are not among the ports that `make check-model` compares.
@@ -241,6 +326,10 @@ These are known weaknesses of the checks as run:
   is static, fed over the TopMetal1 pins.
 - The crossings check judges structure only and searches the `func` mode only. Gray coding,
   pulse widths and data stability are left to the bench.
+- The 130 MHz grade: the registers run is simulated at 7.70 ns, on RTL and gates alike. The
+  four-state check of a final netlist judges `scan_out` apart, since five chains end on flops
+  without a reset, so `scan_out` is unknown in `func` until the datapath is loaded. The grade's
+  figures in the integration notes come from its working build, which the release run rebuilt.
 - Three mutants survive. Survivors 93 and 107 rest on k-induction proofs of single modules
   (`make proofs`) under assumptions read from the RTL, and survivor 20 on an argument alone
   (*Surviving mutants of the bench*).
