@@ -4,7 +4,9 @@ Release 1.2: the 130 MHz grade
 
 Release 1.2 adds the 130 MHz grade of the 1.1 block (*The 130 MHz grade: first builds*). This
 record gives the release run from a clean checkout, which rebuilt 1.0, the 1.1 ECO and the
-grade, and its figures.
+grade, and its figures. ``make signoff`` took 141 minutes, with the grade built beside 1.0 and
+1.1; it ended in an error because the grade's chain stopped at its four-state check, while the
+1.0 and 1.1 chain ended without one.
 
 The release run
 ===============
