@@ -39,7 +39,10 @@ export CLK_PERIOD_NS ?= 8.695
 export CLK_SETUP_NS ?= 0.261
 export STREAM_INPUT_NS ?= 3.5
 export STREAM_OUTPUT_NS ?= 3.9
-GRADE_SETTINGS = period $(CLK_PERIOD_NS) setup $(CLK_SETUP_NS) input $(STREAM_INPUT_NS) output $(STREAM_OUTPUT_NS)
+GRADE_SETTINGS = period $(CLK_PERIOD_NS) setup $(CLK_SETUP_NS) input $(STREAM_INPUT_NS) output $(STREAM_OUTPUT_NS)$(if $(PIN_BUFFERS), pin_buffers $(PIN_BUFFERS))
+
+# Buffers at far input pins (flow/stitch.tcl), for the 130 MHz grade only
+export PIN_BUFFERS ?=
 
 # Pins copied from a released floorplan, for the 130 MHz grade
 export PIN_START ?=
@@ -640,7 +643,7 @@ GRADE := build/grade130
 GRADE_RTL_FILES = $(ECO_RTL_FILES)
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW=$(GRADE)/flow VIEWS_DIR=$(GRADE)/views RTL_FILES="$(GRADE_RTL_FILES)" \
   CLK_PERIOD_NS=7.692 CLK_SETUP_NS=0.231 STREAM_INPUT_NS=3.077 STREAM_OUTPUT_NS=3.462 \
-  PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb CLOCK_SPREAD_MAX=0.30 \
+  PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb PIN_BUFFERS=1 CLOCK_SPREAD_MAX=0.30 \
   FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb"
 GRADE_OWN = OWN_SIGNOFF=build/signoff/grade_full OWN_OUT=$(GRADE)/checks
 # The grade's SRAM leads are held to the window derived on its own layout.
@@ -696,6 +699,12 @@ grade-phase-sweep: eco-sources
 grade-window: eco-sources floorplan
 	$(GRADE_MAKE) sram-window sram-window-test $(GRADE_OWN)
 	$(GRADE_MAKE) clock-tree $(GRADE_OWN) $(GRADE_LEAD)
+
+# Timing models of the grade against its flat timing
+# It reads only the grade's views, so it runs ahead of the whole sign-off.
+.PHONY: grade-model
+grade-model: eco-sources floorplan
+	$(GRADE_MAKE) views check-model check-model-test $(GRADE_OWN)
 
 # Release bars of the grade, on its signed-off build
 grade-release: eco-sources floorplan

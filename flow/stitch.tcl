@@ -150,6 +150,48 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 
+# Give each far input a buffer at its pin (PIN_BUFFERS=1, the 130 MHz grade)
+# buffer_ports leaves alone an input whose only load is already a buffer, and
+# placement repair can put that buffer hundreds of micrometres from the pin.
+# The pin then carries the long wire's capacitance, and a top's driver sees a
+# load that a Liberty pin capacitance models poorly. Such a port gets an
+# sg13g2_buf_2 beside its pin, which the repair below sizes and legalization
+# places. The 115 MHz releases are built without this step.
+if {[info exists ::env(PIN_BUFFERS)] && $::env(PIN_BUFFERS) eq "1"} {
+  set pin_buffer_master [$db findMaster sg13g2_buf_2]
+  set core [$block getCoreArea]
+  set reach [expr {50 * $dbu}]
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set port_name [$port getName]
+    if {$port_name in {clk reg_clk}} continue
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} continue
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set loads [$port_net getITerms]
+    set far 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach} { set far 1 }
+    }
+    if {!$far} continue
+    set suffix [regsub -all {[^A-Za-z0-9_]} $port_name _]
+    set buffer [odb::dbInst_create $block $pin_buffer_master "pin_buffer_$suffix"]
+    set buffered [odb::dbNet_create $block "pin_buffer_${suffix}_x"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "stitch: $port_name buffered at its pin, [llength $loads] loads beyond 50 um"
+  }
+}
+
 # Repair the long scan wires and legalize
 estimate_parasitics -placement
 repair_design
