@@ -8,6 +8,11 @@ grade, and its figures. ``make signoff`` took 141 minutes, with the grade built 
 1.1; it ended in an error because the grade's chain stopped at its four-state check, while the
 1.0 and 1.1 chain ended without one.
 
+The grade was built again afterwards with a buffer at each far input pin, and release 1.2 was
+rebuilt from a clean checkout of that change (*The 130 MHz grade: pin buffers and the model
+check*). The grade's figures below are those of the first build; the README's are those of the
+second.
+
 The release run
 ===============
 

@@ -320,5 +320,25 @@ whose figures are sign-off's. The layout picture is ``kourou_rsd_130.png``.
      - 0
      - 0
      - 852,913
+   * - pin buffers, working tree
+     - fed9f4c
+     - views, model check
+     - +0.564 (ECO stage)
+     - 0.00
+     - +0.065 (ECO stage)
+     - 0
+     - 0
+     - not read
+   * - pin buffers, clean checkout
+     - fed9f4c, views d72a042
+     - whole sign-off with record, release run
+     - +0.720
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 853,227
 
-The release run is recorded in *Release 1.2: the 130 MHz grade*.
+The release run is recorded in *Release 1.2: the 130 MHz grade*. The pin buffers and the
+second release build of the grade are recorded in *The 130 MHz grade: pin buffers and the
+model check*, and the layout picture is now that of the second build.
