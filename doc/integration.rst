@@ -119,20 +119,31 @@ committed under ``views/130/``. ``make grade-finish`` builds its layout and GDS.
 
 What differs from the 1.0 views, by a comparison of the committed files:
 
-* LEF: only the antenna gate areas of 11 input pins (``reg_addr[4]``, eight ``reg_wdata``
-  bits, ``s_axis_tvalid``, ``scan_en`` and ``scan_in[0]``), because another cell sits behind
-  each. ``s_axis_tvalid`` now reaches 0.7254 um2 of gate on Metal3, against 0.1807 um2. Pin
-  shapes, layers, order and obstructions are the same.
+* LEF: only the antenna gate areas of 13 input pins (``reg_addr[4]``, seven ``reg_wdata``
+  bits, ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_en``, ``scan_in[0]`` and ``scan_mode``),
+  because another cell sits behind each. ``s_axis_tvalid`` and ``s_axis_tlast`` each reach
+  0.2132 um2 of gate on Metal3 (1.0: 0.1807 and 0.7254 um2). Pin shapes, layers, order and
+  obstructions are the same.
 * SDC: ``clk`` has a period of 7.692 ns and a setup uncertainty of 0.231 ns. The stream inputs
   and ``m_axis_tready`` have 3.077 ns, the stream outputs and ``s_axis_tready`` 3.462 ns, and
   ``rst_n``, ``reg_rst_n`` and the crossings between the clocks are bounded by 7.692 ns. The
   register port and ``shift`` are as in 1.0.
-* Liberty: every arc was measured again on the new layout. At the slow corner the largest
-  stream input setup arc is 1.573 ns (1.0: 1.875 ns), the largest stream clock-to-output arc
-  2.850 ns (3.435 ns), the largest ``reg_*`` input setup arc 1.348 ns (2.038 ns) and the
-  largest reset recovery arc 1.988 ns (2.262 ns). The register port outputs stay within 30 ps
-  of 1.0 and the stream input hold arcs within 40 ps. 100 of the 111 pins have an arc that
-  moved by more than 20 ps.
+* Liberty: every arc was measured again on the new layout. Taking each table's first entry, at
+  the slow corner the largest stream input setup arc is 1.873 ns (1.0: 1.875 ns, on
+  ``s_axis_tvalid``), the largest stream clock-to-output arc 2.812 ns (3.435 ns), the largest
+  ``reg_*`` input setup arc 1.363 ns (2.038 ns) and the largest reset recovery arc 1.974 ns
+  (2.262 ns). The register port outputs move by at most 0.09 ns and the stream input hold arcs
+  by at most 0.13 ns. 99 of the 111 pins have an arc that moved by more than 20 ps.
+* Pin capacitance: each data input whose loads lie far from its pin has a buffer beside the pin
+  (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0056 pF and
+  ``s_axis_tlast`` 0.0061 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
+  is inside the block's setup arc, which is why ``s_axis_tvalid``'s arc is 0.30 ns longer than
+  on the grade's first build while its flat slack is 55 ps larger.
+* Model accuracy: the slow model's setup arc of ``s_axis_tvalid`` is 20.3 ps pessimistic against
+  flat timing of the routed block, against the 20 ps that ``make check-model`` allows (listed in
+  ``signoff/pending``). The path ends through a mux select, whose non-unate arc the model
+  writer's delay file holds as one delay for each output edge. Every other port is within
+  2 ps.
 
 The grade's clock insertion delays, measured by ``make grade-window`` on its layout with
 nominal extraction, are these (min, mean and max, ns):
@@ -147,24 +158,24 @@ nominal extraction, are these (min, mean and max, ns):
      - Fast, 1.32 V, −40 C
    * - ``clk``
      - 4,494 register clock pins
-     - 1.737, 1.847, 1.972
-     - 0.772, 0.824, 0.899
+     - 1.738, 1.837, 1.951
+     - 0.772, 0.819, 0.880
    * - ``clk``
      - 5 SRAM clock pins
-     - 0.633, 0.688, 0.739
-     - 0.307, 0.328, 0.346
+     - 0.631, 0.697, 0.755
+     - 0.305, 0.332, 0.355
    * - ``reg_clk``
      - 84 register clock pins
-     - 1.854, 1.860, 2.002
-     - 0.809, 0.813, 0.865
+     - 1.844, 1.852, 1.994
+     - 0.805, 0.810, 0.861
 
-Sign-off's timer puts the ``clk`` register mean at 1.905 ns (slow) and 0.799 ns (fast).
+Sign-off's timer puts the ``clk`` register mean at 1.893 ns (slow) and 0.795 ns (fast).
 
-Power scales with the clock. On the workload run the grade draws 36.6 mW (1.0: 32.5 mW), of
+Power scales with the clock. On the workload run the grade draws 36.7 mW (1.0: 32.5 mW), of
 which 11.2 mW is the clock tree (10.0 mW) and 5.3 mW the SRAMs (4.7 mW), so the supply current
-at 1.2 V is about 30.5 mA (27.1 mA). Its static IR drop is 0.065% (0.79 mV), against 0.036% for
+at 1.2 V is about 30.5 mA (27.1 mA). Its static IR drop is 0.040% (0.48 mV), against 0.036% for
 1.0, and stays far inside the 3% that your grid shares with it. These figures are those of the
-working build of the grade (*The 130 MHz grade: first builds*). The release figures are in the
+grade's second release build (*The 130 MHz grade: pin buffers and the model check*), as in the
 README's targets table.
 
 

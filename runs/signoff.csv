@@ -18,19 +18,19 @@ kourou_rsd,wire_length_um,2.87721e+06
 kourou_rsd_130,bench_correction_latency,8
 kourou_rsd_130,bench_cycles_per_codeblock,2040
 kourou_rsd_130,bench_retries_per_codeblock,2
-kourou_rsd_130,cell_area_um2,852913
+kourou_rsd_130,cell_area_um2,853227
 kourou_rsd_130,core_area_um2,2.00095e+06
 kourou_rsd_130,die_area_um2,2.08927e+06
 kourou_rsd_130,excepted_endpoints,188
 kourou_rsd_130,exceptions,12
-kourou_rsd_130,hold_slack_ns,0.075685
+kourou_rsd_130,hold_slack_ns,0.084798
 kourou_rsd_130,max_delays_ns,7.692
 kourou_rsd_130,period_ns,7.692
-kourou_rsd_130,power_mw,36.6258
-kourou_rsd_130,setup_slack_ns,0.664046
+kourou_rsd_130,power_mw,36.6511
+kourou_rsd_130,setup_slack_ns,0.720458
 kourou_rsd_130,synth_cells,46574
 kourou_rsd_130,timed_endpoints,20639
-kourou_rsd_130,wire_length_um,2.86925e+06
+kourou_rsd_130,wire_length_um,2.87426e+06
 kourou_rsd_eco,bench_correction_latency,8
 kourou_rsd_eco,bench_cycles_per_codeblock,2040
 kourou_rsd_eco,bench_retries_per_codeblock,2

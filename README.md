@@ -23,9 +23,10 @@ outline and pins (see Release 1.2).
 
 The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
 65cc088 (*Release 1.0*), 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
-ECO*), and the 130 MHz grade from commit 133338d (*Release 1.2: the 130 MHz grade*). The
-grade's period, stream budgets, spread limit and lead window are its own, and the rest of its
-column is held to the same specification.
+ECO*), and the 130 MHz grade from commit fed9f4c with its views committed in d72a042 (*The
+130 MHz grade: pin buffers and the model check*). The grade's period, stream budgets, spread
+limit and lead window are its own, and the rest of its column is held to the same
+specification.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 130 MHz grade | Check |
 | --- | --- | --- | --- | --- | --- |
@@ -33,16 +34,16 @@ column is held to the same specification.
 | codeword retries per codeblock | at least 2 | 2 | 2 | 2 | bench `test=workload` |
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | 8 | bench `test=latency` |
 | cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | 46,574 at synthesis (at most 64,000) | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.664 ns (`func`, slow, `s_axis_tvalid`) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.076 ns (fast) | slack |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.720 ns (`func`, slow, `s_axis_tvalid`) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.085 ns (fast) | slack |
 | slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 130 ps | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.236 ns (0.250 ns); at most 0.30 ns | `make clock-tree` |
-| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.13 to 1.24 ns, inside 0.819 to 4.007 ns derived on its layout | `make clock-tree` |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 125 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.213 ns (0.227 ns); at most 0.30 ns | `make clock-tree` |
+| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.08 to 1.21 ns, inside 0.828 to 4.030 ns derived on its layout | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.065% (0.79 mV) | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.138 of the limit (Metal1) | `make current-density` |
-| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.6 mW | power |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.040% (0.48 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.146 of the limit (Metal1) | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.7 mW (clock tree 11.2 mW) | power |
 | utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.3% at the floorplan (reported against 54%), 63.7% final (at most 70%) | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | the same die, pins and straps | goals, placement |
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | coverage |
@@ -50,7 +51,7 @@ column is held to the same specification.
 | final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | equiv |
 | final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | 21 ps on the slow setup arc of `s_axis_tvalid` (pending), every other port within 2 ps | `make check-model` |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | 20.3 ps on the slow setup arc of `s_axis_tvalid` (pending), every other port within 2 ps | `make check-model` |
 | control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown after the first block (pending) | `make four-state`, `make eco-four-state` |
 | ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) |  | frozen, goals |
 | scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | `final-floorplan`, `scan-shift` |
@@ -147,18 +148,24 @@ releases are not changed.
   cells, 51 over 1.0 for the FAILED_BLOCKS counter), since its longest path is estimated at
   3.5 ns. The layout closed without an RTL change or a moved macro: the worst setup path is
   `s_axis_tvalid` into the block buffer's control registers at +0.664 ns, and hold is
-  +0.076 ns (*The 130 MHz grade: first builds*).
+  +0.076 ns (*The 130 MHz grade: first builds*). With the pin buffers the same path reads
+  +0.720 ns and hold +0.085 ns.
 
-Release 1.2 was built from a clean checkout and run through `make signoff
-SIGNOFF_FLAGS=--record` and `make grade-release` (*Release 1.2: the 130 MHz grade*). Its
-figures come from commit 133338d. `signoff run signoff/kourou_rsd_130.toml --release` gave
-SIGNOFF PASS with 32 checks passed, and the grade's whole run SIGNOFF PASS with 31. The same
-build gave 1.0 SIGNOFF PASS again, with its views and recorded figures unchanged, and 1.1
-SIGNOFF OPEN on its equiv row as before. The grade is not signed off as a whole, because three
+Release 1.2 was first built from a clean checkout of commit 133338d (*Release 1.2: the 130 MHz
+grade*). The grade was then changed once: the stitch stage gives each of its data inputs whose
+loads lie far from the pin a buffer beside the pin (`PIN_BUFFERS=1`, grade only), since
+placement repair had left `s_axis_tvalid` and `s_axis_tlast` carrying 0.15 pF of wire. Release
+1.2 was built again from a clean checkout of that commit, fed9f4c, through `make signoff
+SIGNOFF_FLAGS=--record`, which rebuilt 1.0, the 1.1 ECO and the grade. Its views were committed
+in d72a042, and the grade's whole run with `--record` and `make grade-release` were run on the
+same build at that commit (*The 130 MHz grade: pin buffers and the model check*). The grade's
+figures in the table come from that build. `signoff run signoff/kourou_rsd_130.toml --release`
+gave SIGNOFF PASS with 32 checks passed, and the grade's whole run SIGNOFF PASS with 31. The
+same build gave 1.0 SIGNOFF PASS (30 checks) with the same final database, byte for byte, as
+the first release 1.2 build, and 1.1 SIGNOFF OPEN on its equiv row as before. The grade is not signed off as a whole, because three
 of the project's own checks stand in `signoff/pending` (below): the model check of
 `s_axis_tvalid`, the four-state check of the final netlist, and the registers run at exactly
-7.692 ns. The grade's four-state check stopped its own checks in that run, so the rest of its
-steps were run by hand in the same clone, in the order that `grade-signoff` now has.
+7.692 ns.
 
 ## RTL freeze
 
@@ -238,8 +245,9 @@ and the tests on committed cases run with the 1.0 build only.
 `grade-signoff` runs the same own checks on the grade, with the floorplan check holding the
 die, core and macros to the 1.0 floorplan (`--outline`) and reporting the starting utilization
 against 54%. `make grade-window` derives the SRAM lead window on the grade's layout and holds
-its leads to it. `make grade-phase-sweep` runs the bench's registers run at exactly 7.692 ns,
-which fails (Open items).
+its leads to it. `make grade-model` runs the model check and its test on the grade's views
+alone, ahead of a whole sign-off run. `make grade-phase-sweep` runs the bench's registers run
+at exactly 7.692 ns, which fails (Open items).
 
 | Target | Check |
 | --- | --- |
@@ -284,7 +292,8 @@ Four rows stand in `signoff/pending`, one for release 1.1 and three for the 130 
   The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
   rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
   run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL. The row was
-  tried again with `signoff` 1.6d, which leaves the same 78 registers undecided.
+  tried again with `signoff` 1.6d, twice, the second time on 2026-12-25, and both runs leave
+  the same 78 registers undecided.
 - `grade-phase-sweep`, the grade's own key. The locked bench's registers run cannot run at
   exactly 7.692 ns: its phase sweep waits 40 `reg_clk` cycles for an edge in each of eight
   windows of an eighth of the `clk` period, and at 7.692 ns the two clocks' phases repeat every
@@ -292,21 +301,37 @@ Four rows stand in `signoff/pending`, one for release 1.1 and three for the 130 
   7.70 ns, within the 1% of the period that sign-off allows, and `make grade-phase-sweep`
   keeps the exact-period run, which fails. The bench is locked, so it is not changed.
 - `grade-check-model`, the grade's own key. `make check-model` finds the slow model's setup
-  arc of `s_axis_tvalid` 21 ps pessimistic against flat timing, against 20 ps allowed. Placement
-  repair put an sg13g2_buf_8 at that pin, and the model session leaves out the 5% late derate
-  of the port driver's 0.36 ns delay into it. No layout change was tried. `grade-signoff` runs
-  the model check last, so `make signoff` ends in an error on it after every other check.
+  arc of `s_axis_tvalid` 20.3 ps pessimistic against flat timing, against 20 ps allowed. On
+  the first build it was 21 ps, mostly the port driver's delay into a 0.15 pF pin: placement
+  repair had put the pin's only load 600 um away. The stitch stage now gives each far data
+  input of the grade a buffer at its pin (`PIN_BUFFERS=1`), which brought the pin to 0.0056 pF
+  but left the gap, since the rest comes from the model writer: the path ends through a mux
+  select, whose non-unate arc the SDF read by the model session holds as one delay per output
+  edge, the larger over both input edges. The writer also makes the 1.0 views, which must not
+  change, so it was not changed, and no further attempt was made. `grade-signoff` runs the
+  model check near its end, so `make signoff` ends in an error after every other check.
 - `grade-four-state-netlist`, the grade's own key. On the grade's final netlist the four-state
   check sees `s_axis_tready` unknown from the first decoded block on. The unknown enters the
   control through the lanes' flag queue from lane datapath registers without a reset. The
   netlist that the unchanged synthesis script makes of the 1.1 sources fails the same way
   before any layout step, while the 1.0 synthesis and the 1.1 ECO netlist pass. Equiv and rtl
   prove the grade's netlist equal to its RTL, and gatesim passes every run from random starts,
-  so this is taken for pessimism of the gates' unknowns, but it was not proved. This check
-  runs after the model check in `grade-signoff`.
+  so this is taken for pessimism of the gates' unknowns. At the first register that the
+  netlist leaves unknown while the RTL knows it (a syndrome register), the gates AND a value
+  with its own complement, which is 1 for every value of the unknown inputs; the later
+  registers were not all traced, so the claim is not proved. This check runs after the model
+  check in `grade-signoff`.
 
 These are known weaknesses of the checks as run:
 
+- The Liberty models: the delay file from which the model writer takes its arcs holds a
+  non-unate arc (a mux select, an XOR input) as one delay for each output edge, the larger over
+  both input edges, so a model can read a path through such a cell as slower than flat timing
+  does. It costs the grade 20.3 ps on `s_axis_tvalid`; in 1.0 and 1.1 every compared port is
+  within 2 ps, but the writer has the same weakness there.
+- The pin buffers of the grade are added only to data inputs whose loads lie more than 50 um
+  from the pin after placement; the 115 MHz releases keep `s_axis_tlast` with its one load
+  360 um from the pin (0.0416 pF).
 - Release 1.1: the ECO difference keeps the 91 lane registers that its SAT sweep leaves
   undecided on random patterns; only `make eco-prove`, not sign-off, proves them. The focused
   mutant draw leaves three survivors, which sign-off still counts: bit 16 of the FAILED_BLOCKS
