@@ -1099,9 +1099,9 @@ needed.
 
 Each data input of the grade drives one buffer beside its pin. On the grade's first layout,
 placement repair had put the only load of ``s_axis_tvalid`` and of ``s_axis_tlast``, a wire
-repeater, about 600 um from the pins, so each pin carried 0.15 pF of wire (1.0: 0.006 pF on
-``s_axis_tvalid``), and the slow model's setup arc of ``s_axis_tvalid`` read 21 ps below flat
-timing. The stitch stage therefore buffers, for the grade only (``PIN_BUFFERS=1``), every data
+repeater, about 750 um from the pins, so the pins carried 0.15 and 0.09 pF of wire (1.0:
+0.006 pF on ``s_axis_tvalid``), and the slow model's setup arc of ``s_axis_tvalid`` read 21 ps
+below flat timing. The stitch stage therefore buffers, for the grade only (``PIN_BUFFERS=1``), every data
 input whose loads lie more than 50 um from its pin. The 115 MHz releases are built without this
 step, so their layouts are not changed. The buffers take the driver's share out of the model's
 error on ``s_axis_tvalid``, but not the rest of it, which the model writer leaves on a mux select

@@ -303,7 +303,7 @@ Four rows stand in `signoff/pending`, one for release 1.1 and three for the 130 
 - `grade-check-model`, the grade's own key. `make check-model` finds the slow model's setup
   arc of `s_axis_tvalid` 20.3 ps pessimistic against flat timing, against 20 ps allowed. On
   the first build it was 21 ps, mostly the port driver's delay into a 0.15 pF pin: placement
-  repair had put the pin's only load 600 um away. The stitch stage now gives each far data
+  repair had put the pin's only load 750 um away. The stitch stage now gives each far data
   input of the grade a buffer at its pin (`PIN_BUFFERS=1`), which brought the pin to 0.0056 pF
   but left the gap, since the rest comes from the model writer: the path ends through a mux
   select, whose non-unate arc the SDF read by the model session holds as one delay per output
