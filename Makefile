@@ -44,6 +44,12 @@ GRADE_SETTINGS = period $(CLK_PERIOD_NS) setup $(CLK_SETUP_NS) input $(STREAM_IN
 # Buffers at far input pins (flow/stitch.tcl), for the 130 MHz grade only
 export PIN_BUFFERS ?=
 
+# Non-unate arcs split by input edge in the timing models' delays
+# (flow/views.tcl), for the 130 MHz grade only. Only the views' stamp holds it,
+# as no other stage reads it.
+export MODEL_EDGE_ARCS ?=
+VIEW_SETTINGS = $(if $(MODEL_EDGE_ARCS), model_edge_arcs $(MODEL_EDGE_ARCS))
+
 # Pins copied from a released floorplan, for the 130 MHz grade
 export PIN_START ?=
 
@@ -53,14 +59,15 @@ export PIN_START ?=
 all: place
 
 # Content stamps
-# A stage's stamp holds the sha256 of its inputs and grade settings, and is
+# A stage's stamp holds the sha256 of its inputs and grade settings (with the
+# stage's own settings, if any, as a second argument), and is
 # rewritten only when that sum changes, so a stage is redone when the content
 # of an input changes and never for a date alone.
 # The sum goes through a file named by the shell's PID, so that two makes that
 # check one stamp at once cannot take each other's file.
 define stamp
 	@mkdir -p $(dir $@)
-	@new=$@.$$$$.new; { echo "$(1)"; echo "$(GRADE_SETTINGS)"; sha256sum $(1); } | sha256sum > $$new; \
+	@new=$@.$$$$.new; { echo "$(1)"; echo "$(GRADE_SETTINGS)$(2)"; sha256sum $(1); } | sha256sum > $$new; \
 	  if cmp -s $@ $$new; then rm $$new; else mv $$new $@; echo "stamp: $(dir $@) inputs changed"; fi
 endef
 
@@ -167,7 +174,7 @@ layout: finish
 
 # Hand-off views
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc,$(VIEW_SETTINGS))
 
 # Each view is written in a session of its own, so that no corner or mode
 # leaks into another's view. A corner's model session reads the parasitics,
@@ -546,7 +553,7 @@ eco: $(ECO)/final/$(TOP).odb
 
 # Hand-off views of release 1.1, by the frozen views script
 $(ECO)/views/inputs.sha256: $(ECO)/final/$(TOP).odb FORCE
-	$(call stamp,$(ECO)/final/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,$(ECO)/final/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc,$(VIEW_SETTINGS))
 
 ECO_VIEW = env FINAL_DIR=$(ECO)/final VIEWS_DIR=$(ECO)/views
 $(ECO)/views/$(TOP).lef: $(ECO)/views/inputs.sha256
@@ -643,7 +650,7 @@ GRADE := build/grade130
 GRADE_RTL_FILES = $(ECO_RTL_FILES)
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW=$(GRADE)/flow VIEWS_DIR=$(GRADE)/views RTL_FILES="$(GRADE_RTL_FILES)" \
   CLK_PERIOD_NS=7.692 CLK_SETUP_NS=0.231 STREAM_INPUT_NS=3.077 STREAM_OUTPUT_NS=3.462 \
-  PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb PIN_BUFFERS=1 CLOCK_SPREAD_MAX=0.30 \
+  PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb PIN_BUFFERS=1 MODEL_EDGE_ARCS=1 CLOCK_SPREAD_MAX=0.30 \
   FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb"
 GRADE_OWN = OWN_SIGNOFF=build/signoff/grade_full OWN_OUT=$(GRADE)/checks
 # The grade's SRAM leads are held to the window derived on its own layout.

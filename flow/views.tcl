@@ -239,6 +239,87 @@ proc mode_derates {mode} {
   return $factors
 }
 
+# Write each non-unate arc of an SDF by its input edges
+# write_sdf holds a non-unate arc, such as a mux select or an xor input, as
+# one delay for each output edge, and takes that delay from one of the two
+# input edges alone, so the model session reads it onto both. On the select of
+# an sg13g2_mux2_1 at the slow corner the two falling-output arcs differ by
+# 21 ps. Each unconditional non-unate IOPATH is therefore written again as two
+# IOPATHs, one for each input edge, with the delays that this session computed
+# for that edge's arcs; OpenSTA's SDF reader puts each on its own edge's arcs.
+# Only the 130 MHz grade does this (MODEL_EDGE_ARCS=1): the released views keep
+# the SDF as write_sdf gives it.
+proc split_nonunate_arcs {file} {
+  # Read each unconditional non-unate arc's early and late delay by edges
+  set arcs {}
+  foreach edge [concat {*}[get_timing_edges -of_objects [get_cells *]]] {
+    if {[$edge role] ne "combinational" || [$edge sense] ne "non_unate" || [$edge cond] ne ""} { continue }
+    set from [get_full_name [$edge from_pin]]
+    set to [get_full_name [$edge to_pin]]
+    set slash [string last / $from]
+    if {$slash < 0 || [string range $from 0 $slash] ne [string range $to 0 [string last / $to]]} {
+      puts "FLOW ERROR: the non-unate arc $from to $to does not lie inside one cell"
+      exit 1
+    }
+    set key [list [string range $from 0 [expr {$slash - 1}]] [string range $from [expr {$slash + 1}] end] \
+      [string range $to [expr {$slash + 1}] end]]
+    set delays {}
+    foreach arc [$edge timing_arcs] {
+      set values [$edge arc_delays $arc]
+      if {[llength $values] != 2} {
+        puts "FLOW ERROR: the arc $from to $to has [llength $values] delays, not an early and a late one"
+        exit 1
+      }
+      dict set delays "[string index [$arc from_edge_name] 0][string index [$arc to_edge_name] 0]" [lmap value $values { format %.6f [expr {$value * 1e9}] }]
+    }
+    foreach pair {rr rf fr ff} {
+      if {![dict exists $delays $pair]} {
+        puts "FLOW ERROR: the non-unate arc $from to $to has no arc $pair"
+        exit 1
+      }
+    }
+    dict set arcs $key $delays
+  }
+  if {![dict size $arcs]} {
+    puts "FLOW ERROR: no non-unate arc found"
+    exit 1
+  }
+
+  # Write the SDF again with each of those IOPATHs split by input edge
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set output [open $file w]
+  set instance ""
+  set previous ""
+  set split 0
+  foreach line $lines {
+    if {[regexp {^\s*\(INSTANCE\s+(.*)\)\s*$} $line -> name]} {
+      set instance [string map {\\ ""} $name]
+    }
+    if {[regexp {^(\s*)\(IOPATH (\S+) (\S+) (\([^()]*\)) (\([^()]*\))\)\s*$} $line -> indent from to rise fall]
+        && ![regexp {^\s*\(COND } $previous]
+        && [dict exists $arcs [list $instance $from $to]]} {
+      set delays [dict get $arcs [list $instance $from $to]]
+      foreach name {posedge negedge} first {r f} {
+        lassign [dict get $delays ${first}r] rise_early rise_late
+        lassign [dict get $delays ${first}f] fall_early fall_late
+        puts $output "${indent}(IOPATH ($name $from) $to (${rise_early}::${rise_late}) (${fall_early}::${fall_late}))"
+      }
+      incr split
+    } else {
+      puts $output $line
+    }
+    set previous $line
+  }
+  close $output
+  if {$split != [dict size $arcs]} {
+    puts "FLOW ERROR: split $split IOPATHs in $file for [dict size $arcs] non-unate arcs"
+    exit 1
+  }
+  puts "views: split $split non-unate IOPATHs by input edge"
+}
+
 # Copy an SDF for the model, scaled and less the port drivers' delays
 # The SDF comes from a session with the port drivers, so its delays inside
 # the block are those of flat timing. A port net's delay to each load there
@@ -422,6 +503,9 @@ switch $view {
     read_model_mode func
     write_port_slews $out/model/${view}_slews.sdc
     write_sdf -digits 6 -no_timestamp -no_version $out/model/$view.sdf
+    if {[info exists ::env(MODEL_EDGE_ARCS)] && $::env(MODEL_EDGE_ARCS) eq "1"} {
+      split_nonunate_arcs $out/model/$view.sdf
+    }
 
     # Write the port drivers' own delays
     set_delay_calculator lumped_cap
