@@ -312,6 +312,25 @@ four-state-netlist-test: $(OWN_FINAL)/$(TOP).odb
 	  { echo "four-state-netlist-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/four_state_netlist_bad/expected.txt
 	@echo "four-state-netlist-test: PASS"
 
+# Four-state check of the final netlist with the gates' reconvergent unknowns resolved
+# The script runs the same bench in Icarus with a dump of the ports and then simulates the
+# netlist again from those inputs, taking an unknown next state as known where its fan-in
+# cone gives one value for every value of its unknown inputs.
+.PHONY: four-state-resolve four-state-resolve-test
+FOUR_STATE_RESOLVE = python3 scripts/four_state_resolve.py --netlist $(OWN_FINAL)/$(TOP).v --design $(FOUR_STATE_NETLIST_DESIGN)
+four-state-resolve: $(OWN_FINAL)/$(TOP).odb
+	$(FOUR_STATE_RESOLVE) --out $(OWN_OUT)/four_state_resolve
+
+# Show that it rejects the netlist with the reset of m_axis_tvalid held off
+four-state-resolve-test: $(OWN_FINAL)/$(TOP).odb
+	@mkdir -p $(OWN_OUT)/four_state_resolve_bad
+	@echo "four-state-resolve-test: m_axis_tvalid without reset must fail the check"
+	@if $(FOUR_STATE_RESOLVE) --bad --out $(OWN_OUT)/four_state_resolve_bad > $(OWN_OUT)/four_state_resolve_bad.log 2>&1; then \
+	  echo "four-state-resolve-test: FAIL the broken netlist passed"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(OWN_OUT)/four_state_resolve_bad.log || \
+	  { echo "four-state-resolve-test: FAIL the check did not report: $$line"; exit 1; }; done < tests/cases/four_state_resolve/expected.txt
+	@echo "four-state-resolve-test: PASS"
+
 # Clock arrivals at the register and SRAM clock pins
 .PHONY: clock-tree clock-tree-test utilization utilization-test final-floorplan
 clock-tree: $(OWN_FINAL)/$(TOP).odb
@@ -676,20 +695,25 @@ grade-function: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_130.toml --only lock,design,bench --out build/signoff/grade_function
 
 # Own checks of the grade's routed block and views
-# The model check and the four-state check of the netlist run last in
-# grade-signoff, after the sign-off run and the checks that read its reports,
-# because both stand in signoff/pending.
+# The Icarus four-state check of the netlist runs last in grade-signoff, after
+# the sign-off run and the checks that read its reports, because it stands in
+# signoff/pending.
 grade-checks: eco-sources floorplan
 	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
-	  utilization fanout-registers lef-antenna-test four-state-netlist-test \
-	  $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
+	  utilization fanout-registers lef-antenna-test check-model check-model-test four-state-netlist-test \
+	  four-state-resolve four-state-resolve-test $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
 
 # Whole sign-off of the grade under its own configuration
 grade-signoff: grade-checks
 	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP)_130.toml --out build/signoff/grade_full $(SIGNOFF_FLAGS)
 	$(GRADE_MAKE) current-density $(GRADE_OWN)
 	$(MAKE) grade-window
-	$(GRADE_MAKE) check-model check-model-test four-state-netlist $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
+	$(GRADE_MAKE) four-state-netlist $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
+
+# Four-state checks of the grade's final netlist, the resolved one and Icarus alone
+.PHONY: grade-four-state
+grade-four-state: eco-sources floorplan
+	$(GRADE_MAKE) four-state-resolve four-state-resolve-test four-state-netlist $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
 
 # Registers run of the 1.1 bench at exactly the grade's period
 # It fails: at 7.692 ns the two clocks' phases repeat every 100 ns, which the
