@@ -129,7 +129,7 @@ What differs from the 1.0 views, by a comparison of the committed files:
   ``rst_n``, ``reg_rst_n`` and the crossings between the clocks are bounded by 7.692 ns. The
   register port and ``shift`` are as in 1.0.
 * Liberty: every arc was measured again on the new layout. Taking each table's first entry, at
-  the slow corner the largest stream input setup arc is 1.873 ns (1.0: 1.875 ns, on
+  the slow corner the largest stream input setup arc is 1.851 ns (1.0: 1.875 ns, on
   ``s_axis_tvalid``), the largest stream clock-to-output arc 2.812 ns (3.435 ns), the largest
   ``reg_*`` input setup arc 1.363 ns (2.038 ns) and the largest reset recovery arc 1.974 ns
   (2.262 ns). The register port outputs move by at most 0.09 ns and the stream input hold arcs
@@ -137,13 +137,12 @@ What differs from the 1.0 views, by a comparison of the committed files:
 * Pin capacitance: each data input whose loads lie far from its pin has a buffer beside the pin
   (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0056 pF and
   ``s_axis_tlast`` 0.0061 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
-  is inside the block's setup arc, which is why ``s_axis_tvalid``'s arc is 0.30 ns longer than
+  is inside the block's setup arc, which is why ``s_axis_tvalid``'s arc is 0.28 ns longer than
   on the grade's first build while its flat slack is 55 ps larger.
-* Model accuracy: the slow model's setup arc of ``s_axis_tvalid`` is 20.3 ps pessimistic against
-  flat timing of the routed block, against the 20 ps that ``make check-model`` allows (listed in
-  ``signoff/pending``). The path ends through a mux select, whose non-unate arc the model
-  writer's delay file holds as one delay for each output edge. Every other port is within
-  2 ps.
+* Model accuracy: each non-unate arc of a cell inside the block (a mux select, an XOR input) is
+  carried into the models with the delays of each input edge, where the 1.0 and 1.1 models take
+  one input edge's delay for both. Against flat timing of the routed block, every port that
+  ``make check-model`` compares is within 1 ps in the judged columns (1.0: within 2 ps).
 
 The grade's clock insertion delays, measured by ``make grade-window`` on its layout with
 nominal extraction, are these (min, mean and max, ns):

@@ -1104,8 +1104,10 @@ repeater, about 750 um from the pins, so the pins carried 0.15 and 0.09 pF of wi
 below flat timing. The stitch stage therefore buffers, for the grade only (``PIN_BUFFERS=1``), every data
 input whose loads lie more than 50 um from its pin. The 115 MHz releases are built without this
 step, so their layouts are not changed. The buffers take the driver's share out of the model's
-error on ``s_axis_tvalid``, but not the rest of it, which the model writer leaves on a mux select
-in that path (*Kourou-RSD integration notes*, 130 MHz grade views).
+error on ``s_axis_tvalid``. The rest came from the delay file from which the models are written,
+which held the non-unate select arc of a mux on that path with one input edge's delay for both.
+The grade's views therefore write each non-unate arc by input edge (``MODEL_EDGE_ARCS=1``),
+which the released views do not (*Kourou-RSD integration notes*, 130 MHz grade views).
 
 The grade keeps the 1.0 outline, which 54% sized for 1.0's synthesis. Its own starting
 utilization is reported against 54% but not held to the one-point band, and the final
@@ -1249,6 +1251,11 @@ under ``tests/cases`` on which it must fail.
      - no control output is unknown after both resets, in Icarus, on the RTL and on the final
        netlist with the kit's cell and SRAM models (``scan_out`` is reported apart on the
        netlist, since five chains end on flops without a reset)
+   * - four-state resolve
+     - on the 130 MHz grade's final netlist, the four-state bench simulated again from the
+       Icarus run's inputs, with each unknown next state decided over every value of its fan-in
+       cone's unknown inputs, leaves no control output unknown, and every output bit that Icarus
+       knows agrees
    * - floorplan
      - the keep-out holds no cell, wire, pin or grid, pins are on their sides, macros face
        their logic, the supply straps lie where *Kourou-RSD integration notes*, Power, puts
