@@ -174,8 +174,8 @@ Power scales with the clock. On the workload run the grade draws 36.7 mW (1.0: 3
 which 11.2 mW is the clock tree (10.0 mW) and 5.3 mW the SRAMs (4.7 mW), so the supply current
 at 1.2 V is about 30.5 mA (27.1 mA). Its static IR drop is 0.040% (0.48 mV), against 0.036% for
 1.0, and stays far inside the 3% that your grid shares with it. These figures are those of the
-grade's second release build (*The 130 MHz grade: pin buffers and the model check*), as in the
-README's targets table.
+grade's third release build (*The 130 MHz grade: model arcs by input edge and the resolved
+netlist*), whose layout is that of the second, as in the README's targets table.
 
 
 Placement and pins

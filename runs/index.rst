@@ -338,7 +338,27 @@ whose figures are sign-off's. The layout picture is ``kourou_rsd_130.png``.
      - 0
      - 0
      - 853,227
+   * - model arcs by input edge, working build
+     - c46b76e to 14aea7a
+     - views, model check, four-state resolve, whole sign-off with record, release run
+     - +0.720
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 853,227
+   * - release 1.2, third clean checkout
+     - 14aea7a
+     - whole sign-off with record, release run
+     - +0.720
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 853,227
 
 The release run is recorded in *Release 1.2: the 130 MHz grade*. The pin buffers and the
 second release build of the grade are recorded in *The 130 MHz grade: pin buffers and the
-model check*, and the layout picture is now that of the second build.
+model check*, and the layout picture is now that of the second build, which the third keeps
+byte for byte. The model arcs by input edge, the resolved four-state check and the third release
+build are recorded in *The 130 MHz grade: model arcs by input edge and the resolved netlist*.

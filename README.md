@@ -23,8 +23,8 @@ outline and pins (see Release 1.2).
 
 The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
 65cc088 (*Release 1.0*), 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
-ECO*), and the 130 MHz grade from commit fed9f4c with its views committed in d72a042 (*The
-130 MHz grade: pin buffers and the model check*). The grade's period, stream budgets, spread
+ECO*), and the 130 MHz grade from commit 14aea7a (*The 130 MHz grade: model arcs by input edge
+and the resolved netlist*). The grade's period, stream budgets, spread
 limit and lead window are its own, and the rest of its column is held to the same
 specification.
 
@@ -51,8 +51,8 @@ specification.
 | final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | equiv |
 | final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | 20.3 ps on the slow setup arc of `s_axis_tvalid` (pending), every other port within 2 ps | `make check-model` |
-| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown after the first block (pending) | `make four-state`, `make eco-four-state` |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | within 1 ps (model arcs by input edge) | `make check-model` |
+| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown in Icarus after the first block (pending), and none is unknown once the gates' reconvergent unknowns are resolved | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
 | ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) |  | frozen, goals |
 | scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | `final-floorplan`, `scan-shift` |
 | ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes |  | `make eco` |
@@ -152,20 +152,30 @@ releases are not changed.
   +0.720 ns and hold +0.085 ns.
 
 Release 1.2 was first built from a clean checkout of commit 133338d (*Release 1.2: the 130 MHz
-grade*). The grade was then changed once: the stitch stage gives each of its data inputs whose
-loads lie far from the pin a buffer beside the pin (`PIN_BUFFERS=1`, grade only), since
-placement repair had left `s_axis_tvalid` and `s_axis_tlast` carrying 0.15 pF of wire. Release
-1.2 was built again from a clean checkout of that commit, fed9f4c, through `make signoff
-SIGNOFF_FLAGS=--record`, which rebuilt 1.0, the 1.1 ECO and the grade. Its views were committed
-in d72a042, and the grade's whole run with `--record` and `make grade-release` were run on the
-same build at that commit (*The 130 MHz grade: pin buffers and the model check*). The grade's
-figures in the table come from that build. `signoff run signoff/kourou_rsd_130.toml --release`
-gave SIGNOFF PASS with 32 checks passed, and the grade's whole run SIGNOFF PASS with 31. The
-same build gave 1.0 SIGNOFF PASS (30 checks) with the same final database, byte for byte, as
-the first release 1.2 build, and 1.1 SIGNOFF OPEN on its equiv row as before. The grade is not signed off as a whole, because three
-of the project's own checks stand in `signoff/pending` (below): the model check of
-`s_axis_tvalid`, the four-state check of the final netlist, and the registers run at exactly
-7.692 ns.
+grade*). The grade was then changed twice, each time in its own steps only:
+
+- The stitch stage gives each of its data inputs whose loads lie far from the pin a buffer
+  beside the pin (`PIN_BUFFERS=1`), since placement repair had left `s_axis_tvalid` and
+  `s_axis_tlast` carrying 0.15 pF of wire (*The 130 MHz grade: pin buffers and the model
+  check*, built from a clean checkout of fed9f4c).
+- The views script writes each non-unate arc of the model sessions' delay file by input edge
+  (`MODEL_EDGE_ARCS=1`), which changes 16 check arcs of the grade's Liberty models and no
+  layout. The model check then passes. `make four-state-resolve` was added, which shows the
+  Icarus four-state check's unknown on the grade's netlist to be pessimism of the gate models
+  (*The 130 MHz grade: model arcs by input edge and the resolved netlist*).
+
+Release 1.2 was built again from a clean checkout of commit 14aea7a through `make signoff
+SIGNOFF_FLAGS=--record`, which rebuilt 1.0, the 1.1 ECO and the grade, and `make grade-release`
+was run on the same build. The grade's figures in the table come from that build, whose grade
+layout is byte for byte that of the fed9f4c build. `make signoff` took 116 minutes. It gave 1.0
+SIGNOFF PASS (30 checks) with its final database byte for byte that of the earlier builds, 1.1
+SIGNOFF OPEN on its equiv `tool:` row alone (30 passed), and the grade SIGNOFF PASS (31
+passed). On the grade the model check, the resolved four-state check and every other own check
+pass, and the Icarus four-state check of its netlist fails as listed, so `make signoff` ends in
+an error. `make grade-release` gave SIGNOFF PASS with 32 checks passed. The grade is not signed
+off as a whole, because two of the project's own checks stand in `signoff/pending` (below): the
+Icarus four-state check of the final netlist, whose unknown is shown to be gate pessimism, and
+the registers run at exactly 7.692 ns.
 
 ## RTL freeze
 
@@ -181,7 +191,8 @@ whole sign-off run.
 - `signoff`, the installed sign-off command. It is the project's sign-off: only `SIGNOFF PASS`
   from `signoff run signoff/kourou_rsd.toml` (and for the grade `signoff/kourou_rsd_130.toml`)
   signs the block off.
-- Python 3.9 or later with the standard library only, for the reference model.
+- Python 3.9 or later, for the reference model (standard library only) and the scripts, and
+  NumPy for `four-state-resolve`.
 
 ## Test command
 
@@ -216,6 +227,7 @@ its case on which it must fail:
 | --- | --- |
 | `four-state` | no control output unknown after reset (Icarus) |
 | `four-state-netlist`, `four-state-netlist-test` | the same on the final netlist with the kit's cell and SRAM models |
+| `four-state-resolve`, `four-state-resolve-test` | the same bench on the final netlist, simulated again with each unknown next state decided over every value of its fan-in cone's unknown inputs (the grade only) |
 | `scan-shift`, `scan-shift-test` | every scan chain of the final netlist shifts its pattern through (Verilator and Icarus) |
 | `clock-tree`, `clock-tree-test` | insertion delay, spread (at most 0.35 ns, 0.30 ns for the grade) and slew by branch, SRAM lead |
 | `utilization`, `utilization-test` | (cells + macros) over the core less the keep-out |
@@ -246,7 +258,8 @@ and the tests on committed cases run with the 1.0 build only.
 die, core and macros to the 1.0 floorplan (`--outline`) and reporting the starting utilization
 against 54%. `make grade-window` derives the SRAM lead window on the grade's layout and holds
 its leads to it. `make grade-model` runs the model check and its test on the grade's views
-alone, ahead of a whole sign-off run. `make grade-phase-sweep` runs the bench's registers run
+alone, ahead of a whole sign-off run, and `make grade-four-state` the two four-state checks of
+its final netlist. `make grade-phase-sweep` runs the bench's registers run
 at exactly 7.692 ns, which fails (Open items).
 
 | Target | Check |
@@ -300,35 +313,27 @@ Four rows stand in `signoff/pending`, one for release 1.1 and three for the 130 
   100 ns on a grid of 1.54 ns, so some windows stay empty. The grade's configuration runs it at
   7.70 ns, within the 1% of the period that sign-off allows, and `make grade-phase-sweep`
   keeps the exact-period run, which fails. The bench is locked, so it is not changed.
-- `grade-check-model`, the grade's own key. `make check-model` finds the slow model's setup
-  arc of `s_axis_tvalid` 20.3 ps pessimistic against flat timing, against 20 ps allowed. On
-  the first build it was 21 ps, mostly the port driver's delay into a 0.15 pF pin: placement
-  repair had put the pin's only load 750 um away. The stitch stage now gives each far data
-  input of the grade a buffer at its pin (`PIN_BUFFERS=1`), which brought the pin to 0.0056 pF
-  but left the gap, since the rest comes from the model writer: the path ends through a mux
-  select, whose non-unate arc the SDF read by the model session holds as one delay per output
-  edge, the larger over both input edges. The writer also makes the 1.0 views, which must not
-  change, so it was not changed, and no further attempt was made. `grade-signoff` runs the
-  model check near its end, so `make signoff` ends in an error after every other check.
-- `grade-four-state-netlist`, the grade's own key. On the grade's final netlist the four-state
-  check sees `s_axis_tready` unknown from the first decoded block on. The unknown enters the
-  control through the lanes' flag queue from lane datapath registers without a reset. The
-  netlist that the unchanged synthesis script makes of the 1.1 sources fails the same way
-  before any layout step, while the 1.0 synthesis and the 1.1 ECO netlist pass. Equiv and rtl
-  prove the grade's netlist equal to its RTL, and gatesim passes every run from random starts,
-  so this is taken for pessimism of the gates' unknowns. At the first register that the
-  netlist leaves unknown while the RTL knows it (a syndrome register), the gates AND a value
-  with its own complement, which is 1 for every value of the unknown inputs; the later
-  registers were not all traced, so the claim is not proved. This check runs after the model
-  check in `grade-signoff`.
+- `grade-four-state-netlist`, the grade's own key. On the grade's final netlist the Icarus
+  four-state check sees `s_axis_tready` unknown from the first decoded block on, while the 1.0
+  and 1.1 netlists pass it. `make four-state-resolve` runs the same bench and simulates the
+  netlist again from the same inputs, deciding each unknown next state over every value of
+  the unknown inputs of its fan-in cone. On the grade it takes one register as known, a
+  syndrome register at 4,777.9 ns whose gates AND a value with its own complement, and then no
+  control output is unknown, every bit that Icarus knows agrees and the block leaves with every
+  byte as expected. The unknown is therefore pessimism of the gate models, shown for the
+  bench's stimulus. The Icarus check still fails and stays as a listed miss, so `make signoff`
+  ends in an error after every other check.
 
 These are known weaknesses of the checks as run:
 
-- The Liberty models: the delay file from which the model writer takes its arcs holds a
-  non-unate arc (a mux select, an XOR input) as one delay for each output edge, the larger over
-  both input edges, so a model can read a path through such a cell as slower than flat timing
-  does. It costs the grade 20.3 ps on `s_axis_tvalid`; in 1.0 and 1.1 every compared port is
-  within 2 ps, but the writer has the same weakness there.
+- The 1.0 and 1.1 Liberty models are written from a delay file that holds a non-unate arc (a
+  mux select, an XOR input) as one delay for each output edge, that of one input edge alone, so
+  a path through such a cell can read slower or faster than in flat timing. Their model checks
+  find every compared port within 2 ps, but arcs that are not the worst of their port were not
+  compared. The grade's models split those arcs by input edge.
+- `four-state-resolve` replays the inputs of the Icarus run, so the bench's steps after an
+  output that Icarus never saw are not run, takes the unknown inputs of a cone as independent
+  and leaves cones of more than 20 unknown inputs undecided. It runs on the grade only.
 - The pin buffers of the grade are added only to data inputs whose loads lie more than 50 um
   from the pin after placement; the 115 MHz releases keep `s_axis_tlast` with its one load
   360 um from the pin (0.0416 pF).
