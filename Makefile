@@ -27,6 +27,7 @@ export STITCH_DIR := $(FLOW)/stitch
 export CTS_DIR := $(FLOW)/cts
 export ROUTE_DIR := $(FLOW)/route
 export ECO_DIR := $(FLOW)/eco
+export MEND_DIR := $(FLOW)/mend
 export FINAL_DIR := $(FLOW)/final
 export VIEWS_DIR := build/views
 export RTL_FILES
@@ -70,7 +71,13 @@ VIEW_SETTINGS = $(if $(MODEL_EDGE_ARCS), model_edge_arcs $(MODEL_EDGE_ARCS))
 # Pins copied from a released floorplan, for the 130 MHz grade
 export PIN_START ?=
 
-.PHONY: all synth floorplan scan pdn place stitch cts route eco finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
+# Last mends against a second extraction (flow/mend.tcl), for the low-power
+# build only. Set to 1, the final database is made from the mend stage's;
+# unset, from the ECO stage's, as released, with the same stamp.
+MEND ?=
+FINISH_FROM = $(if $(filter 1,$(MEND)),$(MEND_DIR),$(ECO_DIR))
+
+.PHONY: all synth floorplan scan pdn place stitch cts route eco mend finish views layout check-chains ci ci-flow check-floorplan check-floorplan-test early clean-flow \
   model-test function FORCE
 
 all: place
@@ -171,19 +178,28 @@ route: $(ROUTE_DIR)/$(TOP).odb
 
 # Electrical repair against the extracted wires
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(ROUTE_DIR)/$(TOP).odb flow/kit.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc,$(call stage_settings,ECO_%))
+	$(call stamp,$(ROUTE_DIR)/$(TOP).odb flow/kit.tcl flow/eco.tcl flow/isolate.tcl flow/extract.tcl constraints/func.sdc,$(call stage_settings,ECO_%))
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
 	$(call run_stage,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 eco: $(ECO_DIR)/$(TOP).odb
 
+# Last mends against a second extraction
+$(MEND_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_DIR)/$(TOP).odb flow/kit.tcl flow/mend.tcl flow/isolate.tcl flow/extract.tcl constraints/func.sdc)
+
+$(MEND_DIR)/$(TOP).odb: $(MEND_DIR)/inputs.sha256
+	$(call run_stage,mend,$(OPENROAD) -exit -no_init flow/mend.tcl)
+
+mend: $(MEND_DIR)/$(TOP).odb
+
 # Final database and GDS
-$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(ECO_DIR)/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
+$(FINAL_DIR)/inputs.sha256: $(FINISH_FROM)/$(TOP).odb FORCE
+	$(call stamp,$(FINISH_FROM)/$(TOP).odb flow/kit.tcl flow/finish.tcl flow/stream.py)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,finish,$(OPENROAD) -exit -no_init flow/finish.tcl)
+	$(call run_stage,finish,env ECO_DIR=$(FINISH_FROM) $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 finish: $(FINAL_DIR)/$(TOP).odb
 
@@ -315,7 +331,7 @@ ci: model-test four-state reset-bench reset-bench-test unit-counters unit-counte
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
-	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(MEND_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
 
@@ -847,7 +863,7 @@ LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES = $(addprefix $(LP)/src/,$(RTL_FILES))
 LP_SETTINGS ?= PLACE_OPTIONS="-density 0.65 -pad_left 1 -pad_right 1 -routability_driven" CTS_CLUSTER_DIAMETER=80 \
   CTS_SPREAD_AIM=0.20 CTS_LEAF_SLEW=125 CTS_GATE_HANG=0.1 CTS_INPUT_SLACK=1.0 CTS_SETUP_MARGIN=0.35 \
-  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100
+  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100 MEND=1
 LP_MAKE = $(MAKE) --no-print-directory FLOW=$(LP)/flow VIEWS_DIR=$(LP)/views RTL_FILES="$(LP_RTL_FILES)" \
   PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb" $(LP_SETTINGS)
 LP_OWN = OWN_SIGNOFF=build/signoff/lp_full OWN_OUT=$(LP)/checks
@@ -866,7 +882,7 @@ $(LP)/src/patched.txt: $(LP)/src/inputs.sha256
 
 lp-sources: $(LP)/src/patched.txt
 
-LP_STAGES := synth floorplan scan pdn place stitch cts route eco finish views
+LP_STAGES := synth floorplan scan pdn place stitch cts route eco mend finish views
 .PHONY: $(addprefix lp-,$(LP_STAGES)) lp-check-floorplan lp-early lp-function
 
 $(addprefix lp-,$(LP_STAGES)): lp-sources floorplan

@@ -29,6 +29,8 @@ dict for {corner views} $corner_views {
   }
 }
 
+source $flow_dir/isolate.tcl
+
 # Stop on a failed check
 proc require {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
@@ -245,7 +247,6 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]
 }
 set upsized 0
 set isolated 0
-set isolation_master [$db findMaster sg13g2_buf_8]
 dict for {pin_name master} $heavy_drivers {
   set pin [sta::sta_to_db_pin [get_pins $pin_name]]
   set inst [$pin getInst]
@@ -254,24 +255,7 @@ dict for {pin_name master} $heavy_drivers {
     incr upsized
     continue
   }
-  set net [$pin getNet]
-  set buffer [odb::dbInst_create $block $isolation_master eco_isolation_buffer_$isolated]
-  set branch [odb::dbNet_create $block eco_isolation_net_$isolated]
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $branch
-    }
-  }
-  foreach port [$net getBTerms] {
-    $port disconnect
-    $port connect $branch
-  }
-  lassign [$pin getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
+  isolate_driver $pin eco_isolation_buffer_$isolated eco_isolation_net_$isolated
   puts "eco: $pin_name ($master) drives its net through eco_isolation_buffer_$isolated"
   incr isolated
 }
