@@ -1256,6 +1256,11 @@ class Simulator:
                     continue
                 judge.sample(self.now, kind, self.values)
                 if judge.mismatch:
+                    # An output that the bench already saw unknown comes first: it is the earlier miss, and
+                    # a cone left undecided past it can read x where Icarus has a value.
+                    if judge.first_unknown:
+                        first, cone = judge.first_unknown
+                        return False, f"{first}, {cone.split(':')[0]}, and later {judge.mismatch}"
                     return False, judge.mismatch
             if moment == 0 or moment not in events:
                 continue
@@ -1455,6 +1460,9 @@ class Judge:
                 if mine[name] != theirs[name]:
                     self.mismatch = (f"{name} is {SYMBOL[mine[name]]} at {moment / 1000:.3f} ns, "
                                      f"Icarus has {SYMBOL[theirs[name]]}")
+                    if mine[name] == X:
+                        cone = self.simulator.describe(self.outputs[name], values)
+                        self.mismatch += f" ({cone.split(':')[0]})"
                     return
             elif mine[name] != X:
                 self.resolved += 1
