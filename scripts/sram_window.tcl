@@ -108,6 +108,9 @@ proc write_path {file macro corner check end} {
     lappend cells "[get_full_name $inst]:[[cell_of $pin] getName]"
   }
 
+  # The check's clock slew comes from the capture clock's other side: the
+  # early one for setup, the late one for hold.
+  set clock_side [expr {$side eq "max" ? "min" : "max"}]
   set capture_pin $end_pin
   set capture_clock [expr {[string match read_* $check] ? [get_pins [get_full_name [$end_pin instance]]/CLK] : [get_pins [get_full_name [$end_pin instance]]/A_CLK]}]
   set edge [$last edge]
@@ -115,7 +118,7 @@ proc write_path {file macro corner check end} {
     [[cell_of $start_pin] getName] [get_full_name $end_pin] $edge \
     [ns $launch] [format %.5f $first_stage] [ns [expr {[$end data_arrival_time] - $launch}]] \
     [ns [$end target_clk_delay]] [ns [$end data_required_time]] [ns [$end margin]] [ns [$end slack]] \
-    [format %.5f [pin_slew $capture_clock $corner ^ max]] [format %.5f [pin_slew $end_pin $corner $edge $side]] \
+    [format %.5f [pin_slew $capture_clock $corner ^ $clock_side]] [format %.5f [pin_slew $end_pin $corner $edge $side]] \
     [join $cells " "]] ,]
 }
 
