@@ -79,10 +79,15 @@ The whole run gave::
 Bench, coverage, gatesim, routing, antenna, ir (0.036%), lvs, clocks (worst clock-pin slew
 132 ps), frozen, rebuilt and goals pass too. Sign-off's clock skew reads 0.461 ns (1.1:
 0.241 ns); ``make clock-tree``, which holds the register spread to 0.35 ns, was not run.
-The two misses and two of the project's own checks stand in ``signoff/pending``: the model
-check of ``s_axis_tvalid``, whose slow setup arc reads 997 ps below flat timing, and the
+The two misses and two of the project's own checks stood in ``signoff/pending``: the model
+check of ``s_axis_tvalid``, whose slow setup arc was read as 997 ps below flat timing, and the
 failing case of the resolved four-state check, which rejects the broken netlist on another
 output than it names. The Icarus four-state check of the low-power netlist passes.
+
+Correction: the 997 ps figure was read from the failing case's log, whose model has that arc
+raised by 1.000 ns on purpose. The model check itself passed in this build's chain, every
+compared port within 3 ps, and so did its failing case. Run record *Low-power build: the mend
+stage, the clock spread and the open checks* gives the fixes of the other three items.
 
 Levers
 ======
@@ -122,10 +127,35 @@ adds the clock gates; the fourth adds the stream words and routability-driven pl
      - 24.48
      - 5.95
 
-The sizing recovery of the ECO stage was not measured apart. A working-tree route of the same
-settings (with a route repair margin of 0.02 ns) estimated 20.28 mW and 24.85 mW after the ECO
-stage with recovery, and the recovery's slack went from +0.349 to +0.196 ns and was repaired
-back to +0.349 ns, so it recovered little on this build.
+The sizing recovery of the ECO stage was measured apart afterwards, at the ECO stage of the same
+build: the ECO stage was run again on the clean build's routed database without
+``ECO_RECOVER_POWER`` (working tree at 3aa1729), and ``make power-estimate`` read both ECO
+databases on the whole run and in the window.
+
+.. list-table:: Sizing recovery at the ECO stage (mW, estimate)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ECO database
+     - Whole run
+     - Saving
+     - Window
+     - Saving
+   * - without recovery
+     - 20.316
+     -
+     - 24.893
+     -
+   * - with recovery (``ECO_RECOVER_POWER=100``)
+     - 20.283
+     - 0.033
+     - 24.849
+     - 0.044
+
+The saving is all combinational (4.658 to 4.625 mW). The recovery took the ECO stage's own
+slow setup slack from +0.444 to +0.279 ns, and it left the two slew misses of the whole run,
+which the ECO stage without recovery did not have. The build keeps it, with the mend stage
+after it.
 
 Not run or not finished
 =======================
