@@ -435,3 +435,12 @@ as make would give them. The layout picture is ``kourou_rsd_lp.png``.
      - 0
      - 0
      - 902,470
+   * - Low-power build: the mend stage, the clock spread and the open checks
+     - 5089f07 to 3aa1729 (working tree), on the d537af3 build
+     - mend stage on the ECO database; ten sign-off checks with ``--only`` on the first trial
+     - +0.443 (first trial, sign-off)
+     - 0.00
+     - +0.082 (first trial, sign-off)
+     - 0
+     - 0
+     - not read
