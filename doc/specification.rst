@@ -1178,7 +1178,9 @@ accesses of the two stream units and put the register banks that hold their valu
 behind clock gates. The clock tree is built for the 0.35 ns spread limit rather than for the
 smallest spread, and cells with setup slack to spare are downsized after routing. Every such
 setting is a variable of the stage scripts whose default is the released value, so the 1.0, 1.1
-and 130 MHz builds are not changed.
+and 130 MHz builds are not changed. After the ECO stage, a mend stage of the low-power build
+alone extracts the routed wires again and routes again each net that extracts open, sizes up
+each driver over the slow slew limit and each late leaf buffer of ``clk``, and repairs hold.
 
 Stream buffer accesses by whole words
 -------------------------------------
