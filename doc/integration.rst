@@ -194,13 +194,17 @@ order, the supply straps and the keep-out. The block still needs no TopMetal2.
 
 What differs from the 1.1 views:
 
-* Power and supply current: 20.25 mW on the workload run at the typical corner (1.1:
-  32.64 mW), 16.9 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.40 mW and the
-  SRAMs 1.01 mW. These are figures of a build that is not yet signed off (*Kourou-RSD runs*).
-* Clock arcs in the models: the tree is built for the 0.35 ns spread limit, with clock gates on
-  13 more banks and some gates fed from earlier branches, so every clock-related arc of the
-  models moves. The slow model's setup arc of ``s_axis_tvalid`` does not yet agree with flat
-  timing (997 ps pessimistic), and that model is not to be used for timing until it does.
+* Power and supply current: 20.31 mW on the workload run at the typical corner (1.1:
+  32.64 mW), 16.9 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.45 mW and the
+  SRAMs 1.01 mW; 24.92 mW (20.8 mA) in the steady-state window (1.1: 39.62 mW). These are the
+  figures of the signed-off build (run record *Release 1.3: sign-off of the low-power build*).
+* Clock arcs in the models: the tree is built for the 0.35 ns spread limit (0.293 ns on the
+  routed build), with clock gates on 13 more banks and some gates fed from earlier branches, so
+  every clock-related arc of the models moves. ``make check-model`` finds every compared port
+  within 4 ps of flat timing in the judged columns.
+* Pin antenna areas: ``scan_in[5]``'s input buffer is of size 8, so its antenna gate area in
+  the LEF is 0.7254 um2 on Metal2. Every other pin's antenna figures come from the same flow
+  and are written in ``views/lp/kourou_rsd.lef``.
 * Logic and area: 49,482 cells at synthesis (1.1: 46,574), 4,985 flops (4,577) and 48 clock
   gates (19), from the word registers of the stream units, their flush sequencers and the
   new gates.

@@ -364,9 +364,11 @@ byte for byte. The model arcs by input edge, the resolved four-state check and t
 build are recorded in *The 130 MHz grade: model arcs by input edge and the resolved netlist*.
 
 The low-power build's runs are recorded in *Low-power build: power breakdown of release 1.1*,
-*Low-power build: clock tree, placement and routing settings* and *Release 1.3: the low-power
-build*. The working-tree runs were made with the stage scripts run by hand on the same inputs
-as make would give them. The layout picture is ``kourou_rsd_lp.png``.
+*Low-power build: clock tree, placement and routing settings*, *Release 1.3: the low-power
+build*, *Low-power build: the mend stage, the clock spread and the open checks* and *Release
+1.3: sign-off of the low-power build*. The working-tree runs were made with the stage scripts
+run by hand on the same inputs as make would give them. The layout picture
+``kourou_rsd_lp.png`` is that of the signed-off build of 3aa1729.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +446,12 @@ as make would give them. The layout picture is ``kourou_rsd_lp.png``.
      - 0
      - 0
      - not read
+   * - Release 1.3: sign-off of the low-power build
+     - 3aa1729, views 1a7f387
+     - whole and release sign-off runs (SIGNOFF PASS)
+     - +0.439
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 902,664

@@ -18,50 +18,52 @@ its sinks (run record *Clock tree designed from its sinks*). Release 1.1 adds th
 counter by a functional ECO on that layout; its sign-off is open on one item (see Release 1.1).
 Release 1.2 adds a 130 MHz grade of the 1.1 block, built afresh for a 7.692 ns `clk` in the same
 outline and pins (see Release 1.2). Release 1.3 adds a low-power build of the 1.1 block at
-115 MHz, which draws 20.25 mW on the workload and is not yet signed off (see Release 1.3).
+115 MHz, which draws 20.31 mW on the workload against 1.1's 32.64 mW and passes its whole and
+release runs (see Release 1.3).
 
 ## Targets and results
 
 The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
 65cc088 (*Release 1.0*), 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
-ECO*), and the 130 MHz grade from commit 14aea7a (*The 130 MHz grade: model arcs by input edge
-and the resolved netlist*), and the low-power build from the clean build of d537af3 (*Release
-1.3: the low-power build*), which is not signed off. The grade's period, stream budgets, spread
+ECO*), the 130 MHz grade from commit 14aea7a (*The 130 MHz grade: model arcs by input edge
+and the resolved netlist*), and the low-power build from commit 3aa1729 with its views of
+1a7f387 (*Release 1.3: sign-off of the low-power build*). The grade's period, stream budgets, spread
 limit and lead window are its own, and the rest of its column is held to the same
 specification.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 130 MHz grade | Release 1.3, low-power (not signed off) | Check |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 130 MHz grade | Release 1.3, low-power | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | 2,040 (registers at 7.70 ns) | 2,040 | bench `test=workload` |
 | codeword retries per codeblock | at least 2 | 2 | 2 | 2 | 2 | bench `test=workload` |
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | 8 | 8 | bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | 46,574 at synthesis (at most 64,000) | 49,482 at synthesis | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.720 ns (`func`, slow, `s_axis_tvalid`) | +0.452 ns (`func`, slow, `s_axis_tvalid`) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.085 ns (fast) | +0.082 ns (fast) | slack |
-| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | 2 pins over 1.2 ns at the slow corner (pending) | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 125 ps | clocks check passes; 134.7 ps at the ECO stage | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.213 ns (0.227 ns); at most 0.30 ns | not measured (`make clock-tree` not run); sign-off's skew reads 0.461 ns (1.1: 0.241 ns) | `make clock-tree` |
-| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.08 to 1.21 ns, inside 0.828 to 4.030 ns derived on its layout | window not derived on its layout | `make clock-tree` |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | 46,574 at synthesis (at most 64,000) | 49,482 at synthesis (from the word registers, flush sequencers and gates) | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.720 ns (`func`, slow, `s_axis_tvalid`) | +0.439 ns (`func`, slow, a Chien lane flag) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.085 ns (fast) | +0.082 ns (fast, `shift`) | slack |
+| slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | no pin over | electrical |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 125 ps | 132 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.213 ns (0.227 ns); at most 0.30 ns | 0.293 ns (0.309 ns by sign-off's skew) | `make clock-tree` |
+| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.08 to 1.21 ns, inside 0.828 to 4.030 ns derived on its layout | 1.06 to 1.19 ns, inside 0.865 to 3.936 ns derived on its layout | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.040% (0.48 mV) | 0.036% | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.146 of the limit (Metal1) | not run | `make current-density` |
-| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.7 mW (clock tree 11.2 mW) | 20.25 mW (clock tree 6.40 mW), goal 28.0 mW; 24.86 mW in steady state (1.1: 39.62 mW) | power |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.040% (0.48 mV) | 0.036% (0.44 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.146 of the limit (Metal1) | 0.099 of the limit (Metal1) | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.7 mW (clock tree 11.2 mW) | 20.31 mW (clock tree 6.45 mW, SRAMs 1.01 mW), goal 28.0 mW; 24.92 mW in steady state (1.1: 39.62 mW) | power |
 | utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.3% at the floorplan (reported against 54%), 63.7% final (at most 70%) | 56.8% at the floorplan, 66.4% final | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | the same die, pins and straps | the same die, pins and straps (frozen passes) | goals, placement |
-| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | passes (99.2% of lines, 97.8% of branches by the own bench) | coverage |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | 99.2% of lines, 97.8% of branches | coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules (working tree) | 96.7% and 90.0% | 93.3% and 90.0%; focused draw 90% and 95%, survivors shown equivalent | mutants, `make eco-mutants` |
 | final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | proved | equiv |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | passes | rtl |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | proved, 117 of 16,124 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | within 1 ps (model arcs by input edge) | `s_axis_tvalid` 997 ps off (pending) | `make check-model` |
-| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown in Icarus after the first block (pending), and none is unknown once the gates' reconvergent unknowns are resolved | none unknown on the netlist in Icarus; the resolved check's failing case is open (pending) | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | within 1 ps (model arcs by input edge) | within 4 ps | `make check-model` |
+| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown in Icarus after the first block (pending), and none is unknown once the gates' reconvergent unknowns are resolved | none unknown on the RTL and on the final netlist, in Icarus and resolved | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
 | ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) |  |  | frozen, goals |
-| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | scan shift passes | `final-floorplan`, `scan-shift` |
+| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | 8 x 623, shift passes | `final-floorplan`, `scan-shift` |
 | ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes |  |  | `make eco` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
 the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0,
-`kourou_rsd_eco` for 1.1 and `kourou_rsd_130` for the grade, which the sign-off's record check compares with each later run.
+`kourou_rsd_eco` for 1.1, `kourou_rsd_130` for the grade and `kourou_rsd_lp` for the
+low-power build, which the sign-off's record check compares with each later run.
 
 ## Release 1.0
 
@@ -198,36 +200,43 @@ committed under `views/lp/`. The released builds are not changed.
   wrappers), and the word registers sit behind 16 gates of their own. `make lp-gate-proofs`
   proves each gate by k-induction and shows a missed update failing.
 - The placement, clock tree, routing and ECO stages take settings whose defaults are the
-  released flow (`LP_SETTINGS` in the Makefile, each held in its own stage's stamp). The
-  rebuilt 1.0 and grade final databases and the grade's views are byte for byte those of
-  release 1.2.
+  released flow (`LP_SETTINGS` in the Makefile, each held in its own stage's stamp). A mend
+  stage after the ECO stage (`flow/mend.tcl`, `MEND=1`), in the low-power build alone,
+  extracts the routed wires again, routes again each net that extracts open, sizes up each
+  driver over the slow slew limit and each late `clk` leaf buffer, and repairs hold. The
+  rebuilt 1.0 and grade final databases and the 1.0 and grade views are byte for byte those
+  of release 1.2.
 - `make lp-<stage>` builds it in `build/lp/`, `make lp-signoff` signs it off with its own
   checks, `make lp-release` runs its release bars, and `make signoff` builds it beside the other
   levels. `make power-breakdown`, `make bank-activity` and `make power-estimate` give the
   breakdown and the estimates before routing.
 
-Release 1.3 was built from a clean checkout of commit d537af3 through `make signoff
-SIGNOFF_FLAGS=--record` (run record *Release 1.3: the low-power build*). It is not signed off,
-and the release run of its configuration was not made:
+Release 1.3 was built from a clean checkout of commit 3aa1729 through `make signoff
+SIGNOFF_FLAGS=--record`, with the low-power text views of commit 1a7f387 pulled into the
+checkout before its whole run, and `make lp-release` then ran on the same build (run record
+*Release 1.3: sign-off of the low-power build*). Commit 1a7f387 changes only `views/lp/`; the
+commits after it change only documents, run records and `runs/signoff.csv`. The figures in the
+low-power column come from that build.
 
-- The rebuilt 1.0 final database (sha256 35f07556...) and the grade's final database
-  (1c721b2c...) and text views are byte for byte those of release 1.2, so the new stage
-  settings leave the released flows unchanged. The 1.0 whole run of that build gave SIGNOFF
-  PASS (30 checks). The 1.1 and grade chains were stopped for time before their whole runs; the
-  1.1 ECO starts from the 1.0 final database with scripts that did not change.
-- The low-power build's own checks stopped at `four-state-resolve-test`, so its whole sign-off
-  run was started by hand on the same build (`signoff run signoff/kourou_rsd_lp.toml`). Of its
-  checks, parasitics (one net, net12103, with partial parasitics) and electrical (two pins at
-  1.30 and 1.29 ns against 1.2 ns at the slow corner) fail, and record fails because the run was
-  not a `--record` run, so it gave SIGNOFF FAIL with 29 checks passed. Equiv and rtl pass
-  outright, and slack (+0.452 ns setup, +0.082 ns hold), clocks, power, ir, drc, lvs, routing,
-  antenna, frozen, rebuilt, goals, bench, coverage and mutants pass.
-- On that run the workload draws 20.25 mW (goal 28.0 mW, 1.1 32.64 mW): clock tree 6.40 mW
-  (1.1 10.04), sequential 8.15 mW (13.15), combinational 4.69 mW (4.78) and SRAMs 1.01 mW (4.68).
-  Mutants were caught at 93.3% and 90.0%.
-- Three more of its own checks are open: the model check of `s_axis_tvalid` (997 ps
-  pessimistic), the failing case of the resolved four-state check, and the electrical and
-  parasitics misses above. All four stand in `signoff/pending`.
+- `signoff run signoff/kourou_rsd_lp.toml --release`: SIGNOFF PASS, 32 checks passed, with
+  equiv and rtl passing outright. The whole run gave SIGNOFF PASS with 31 checks, and every
+  own check of `make lp-signoff` passed with its failing case.
+- The 1.0 whole run gave SIGNOFF PASS (30 checks), the grade's SIGNOFF PASS (31 checks) and the
+  1.1 ECO's SIGNOFF OPEN (30 checks passed, equiv open on its `tool:` row) on the same build,
+  and no released row of `runs/signoff.csv` changed. The grade's chain ends on its listed
+  Icarus four-state miss, as in release 1.2.
+- The workload draws 20.31 mW (goal 28.0 mW, 1.1 32.64 mW): clock tree 6.45 mW (1.1 10.04),
+  sequential 8.15 mW (13.15), combinational 4.69 mW (4.78) and SRAMs 1.01 mW (4.68). In the
+  steady-state window (`signoff/kourou_rsd_lp_steady.toml`, 36,071.0 to 104,830.3 ns, after
+  the bench's "block 2 sent" line up to its "block 4 out" line) it draws 24.92 mW against
+  1.1's 39.62 mW, 37% below.
+- Measured at the clock tree stage, the clock tree for power saved 2.31 mW (2.51 mW in the
+  window), the clock gates 7.07 mW (6.90 mW) and the frame buffer words 3.60 mW (5.95 mW).
+  Sizing recovery, measured apart at the ECO stage, saved 0.033 mW (0.044 mW) and cost 0.17 ns
+  of the ECO stage's own slow setup slack (*Release 1.3: the low-power build*).
+- Its clock tree has 184 trim buffers (1.1: 742), a `clk` register spread of 0.293 ns at the
+  slow corner and SRAM leads of 1.06 to 1.19 ns, inside the 0.865 to 3.936 ns window derived on
+  its layout.
 
 ## RTL freeze
 
@@ -269,8 +278,8 @@ testbench alone runs with `scripts/run_bench.sh`.
 database and GDS in `build/flow/final/`, and `make views` the hand-off views in
 `build/views/`. Each stage is redone only when the content of its inputs changes. The stages
 are synthesis, floorplan, scan flop replacement, power grid, placement, scan stitching, clock
-tree, routing, an ECO on the routed database against extracted parasitics, and the final
-database and GDS.
+tree, routing, an ECO on the routed database against extracted parasitics, in the low-power
+build a mend stage against a second extraction, and the final database and GDS.
 
 `make signoff` runs the whole sign-off and the project's own checks of the layout, each with
 its case on which it must fail:
@@ -279,7 +288,7 @@ its case on which it must fail:
 | --- | --- |
 | `four-state` | no control output unknown after reset (Icarus) |
 | `four-state-netlist`, `four-state-netlist-test` | the same on the final netlist with the kit's cell and SRAM models |
-| `four-state-resolve`, `four-state-resolve-test` | the same bench on the final netlist, simulated again with each unknown next state decided over every value of its fan-in cone's unknown inputs (the grade only) |
+| `four-state-resolve`, `four-state-resolve-test` | the same bench on the final netlist, simulated again with each unknown next state decided over every value of its fan-in cone's unknown inputs (the grade and the low-power build) |
 | `scan-shift`, `scan-shift-test` | every scan chain of the final netlist shifts its pattern through (Verilator and Icarus) |
 | `clock-tree`, `clock-tree-test` | insertion delay, spread (at most 0.35 ns, 0.30 ns for the grade) and slew by branch, SRAM lead |
 | `utilization`, `utilization-test` | (cells + macros) over the core less the keep-out |
@@ -346,19 +355,10 @@ the release bars in a run of its own, since the command does not record in a rel
 
 ## Open items and known weaknesses
 
-- Sign-off's clock skew of the low-power build reads 0.461 ns (1.1: 0.241 ns), and `make
-  clock-tree` was not run on it, so its register spread is not shown within 0.35 ns.
-- Release 1.3, the low-power build, is not signed off. Its whole run fails parasitics (net12103
-  with partial parasitics) and electrical (two pins at 1.30 and 1.29 ns against 1.2 ns at the
-  slow corner), its model check of `s_axis_tvalid` reads 997 ps off, and the failing case of
-  its resolved four-state check rejects the broken netlist on another output than it names. All
-  four stand in `signoff/pending`. `make lp-window`, `make current-density` and `make
-  lp-release` were not run on it, and the 1.1 and grade whole runs of the release 1.3 build
-  were not made.
-- `make ci` now also builds the low-power build through placement; it took 27 minutes on commit
+- `make ci` also builds the low-power build through placement; it took 27 minutes on commit
   75725bd and 67 minutes on a loaded machine (aim 20).
 
-Eight rows stand in `signoff/pending`: the five of the low-power build above (with its record row), and these for release 1.1 and the 130 MHz grade:
+Three rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
 
 - `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 78 Chien lane value
   registers undecided when it compares the ECO's final netlist with the synthesis of the
@@ -369,8 +369,8 @@ Eight rows stand in `signoff/pending`: the five of the low-power build above (wi
   The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
   rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
   run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL. The row was
-  tried again with `signoff` 1.6d, twice, the second time on 2026-12-25, and both runs leave
-  the same 78 registers undecided.
+  tried again with `signoff` 1.6d three times, the last in the release 1.3 build of 3aa1729,
+  and each run leaves the same 78 registers undecided.
 - `grade-phase-sweep`, the grade's own key. The locked bench's registers run cannot run at
   exactly 7.692 ns: its phase sweep waits 40 `reg_clk` cycles for an edge in each of eight
   windows of an eighth of the `clk` period, and at 7.692 ns the two clocks' phases repeat every
@@ -397,7 +397,17 @@ These are known weaknesses of the checks as run:
   compared. The grade's models split those arcs by input edge.
 - `four-state-resolve` replays the inputs of the Icarus run, so the bench's steps after an
   output that Icarus never saw are not run, takes the unknown inputs of a cone as independent
-  and leaves cones of more than 20 unknown inputs undecided. It runs on the grade only.
+  and leaves cones of more than 20 unknown inputs undecided. It runs on the grade and the
+  low-power build. On a netlist broken on purpose it can read x where Icarus has a value, on a
+  cone whose unknown inputs were loaded since time 0 and may be correlated; its report then
+  names the first output that the bench saw unknown ahead of that bit.
+- The low-power build's mend stage sizes up late `clk` leaves in its first round only, and
+  judges the spread at the extraction's guard scale, so the 0.35 ns limit is shown by `make
+  clock-tree` on the final build, not by the stage. The open extraction of net12103 on the
+  d537af3 build came from the route stage's wire, whose cause inside the router was not found;
+  the stage mends such a net by routing it again.
+- The low-power build keeps the ECO stage's sizing recovery, which saved 0.033 mW and left
+  two slew misses that the mend stage then fixed.
 - The pin buffers of the grade are added only to data inputs whose loads lie more than 50 um
   from the pin after placement; the 115 MHz releases keep `s_axis_tlast` with its one load
   360 um from the pin (0.0416 pF).
