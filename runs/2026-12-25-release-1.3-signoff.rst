@@ -43,7 +43,12 @@ of the RTL and of the netlist, ``current-density``, ``sram-window`` and ``clock-
 the derived window, and the steady-state and breakdown runs.
 
 The grade's chain ends, as in release 1.2, on the Icarus four-state check of its netlist
-(``grade-four-state-netlist`` in ``signoff/pending``), after every other check.
+(``grade-four-state-netlist`` in ``signoff/pending``), after every other check. ``make signoff``
+took 2 hours 24 minutes and ended::
+
+    signoff: 1.0 and 1.1 exit 0, 130 MHz grade exit 2 (log build/grade130/signoff.log), low-power build exit 0 (log build/lp/signoff.log)
+
+``make lp-release`` took 9 minutes.
 
 Released builds
 ===============
