@@ -356,7 +356,8 @@ the release bars in a run of its own, since the command does not record in a rel
 ## Open items and known weaknesses
 
 - `make ci` also builds the low-power build through placement; it took 27 minutes on commit
-  75725bd and 67 minutes on a loaded machine (aim 20).
+  75725bd, 67 minutes on a loaded machine, and 27 minutes on commit 1a7f387 beside the release
+  build (aim 20).
 
 Three rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
 
