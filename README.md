@@ -215,8 +215,8 @@ Release 1.3 was built from a clean checkout of commit 3aa1729 through `make sign
 SIGNOFF_FLAGS=--record`, with the low-power text views of commit 1a7f387 pulled into the
 checkout before its whole run, and `make lp-release` then ran on the same build (run record
 *Release 1.3: sign-off of the low-power build*). Commit 1a7f387 changes only `views/lp/`; the
-commits after it change only documents, run records and `runs/signoff.csv`. The figures in the
-low-power column come from that build.
+commits after it change only documents, run records, the text of a `signoff/pending` row and
+`runs/signoff.csv`. The figures in the low-power column come from that build.
 
 - `signoff run signoff/kourou_rsd_lp.toml --release`: SIGNOFF PASS, 32 checks passed, with
   equiv and rtl passing outright. The whole run gave SIGNOFF PASS with 31 checks, and every
