@@ -285,6 +285,32 @@ reset-bench-test:
 	  { echo "reset-bench-test: FAIL not every run failed"; exit 1; }
 	@echo "reset-bench-test: PASS"
 
+# Register-port reset at the edge of a CONFIG send, and its failing case
+# The directed bench reaches inside dut to give the held configuration word a
+# mixture that fails the field check and to hold register_active high a cycle
+# after the cleared request arrives, so it runs on RTL alone and outside the
+# sign-off configurations. It runs on the 1.1 sources, which the 130 MHz grade
+# shares, and on the low-power build's. The failing case is the 1.1 RTL with
+# the crossing's mend taken back.
+.PHONY: config-reset-bench config-reset-bench-test
+CONFIG_RESET_BAD := tests/cases/config_reset_unmended
+config-reset-bench: eco-sources lp-sources
+	BENCH_TOP=config_reset_tb BENCH_OUT=build/config_reset/eco RTL_FILES="$(ECO_RTL_FILES)" scripts/run_bench.sh
+	BENCH_TOP=config_reset_tb BENCH_OUT=build/config_reset/lp RTL_FILES="$(LP_RTL_FILES)" scripts/run_bench.sh
+
+config-reset-bench-test: eco-sources
+	@rm -rf build/config_reset/unmended/logs
+	@mkdir -p build/config_reset/unmended
+	@echo "config-reset-bench-test: the 1.1 RTL without the crossing's mend must fail the bench"
+	@if BENCH_TOP=config_reset_tb BENCH_OUT=build/config_reset/unmended RTL_FILES="$(ECO_RTL_FILES)" scripts/run_bench.sh \
+	  --revert eco/crossing.patch > build/config_reset/unmended/run.log 2>&1; then \
+	  echo "config-reset-bench-test: FAIL the unmended RTL passed"; exit 1; fi
+	@grep -q "0 passed, 2 failed" build/config_reset/unmended/run.log || \
+	  { echo "config-reset-bench-test: FAIL not every run failed"; exit 1; }
+	@while read -r line; do grep -qF "$$line" build/config_reset/unmended/logs/*.log || \
+	  { echo "config-reset-bench-test: FAIL the bench did not report: $$line"; exit 1; }; done < $(CONFIG_RESET_BAD)/expected.txt
+	@echo "config-reset-bench-test: PASS"
+
 # Stream port bench across block lengths, depths and buffer rotation, and its failing case
 # The bench runs on the 1.1 RTL copy unless STREAM_BENCH_RTL names another
 # patched copy. The bad case drops the input writer's byte mask at position
@@ -325,7 +351,7 @@ unit-counters-test: eco-sources
 	  { echo "unit-counters-test: FAIL not every seed failed"; exit 1; }
 	@echo "unit-counters-test: PASS"
 
-ci: model-test four-state reset-bench reset-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
+ci: model-test four-state reset-bench reset-bench-test config-reset-bench config-reset-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
   ci-flow early grade-function grade-ci-flow stream-bench stream-bench-test power-breakdown-test \
   lp-function lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test lp-ci-flow
 
@@ -568,7 +594,9 @@ release: views
 # the repository's tests, because the model's tests compare the committed
 # scenario files with a fresh generation.
 ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The 1.1 patches come first, then the configuration crossing's mend, which
+# changes lines that eco/rtl.patch also touches.
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/tb.patch eco/crossing.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*/*.py))
 
 .PHONY: eco-sources eco-model-test

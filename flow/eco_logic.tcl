@@ -264,6 +264,7 @@ foreach gate $eco_gates {
   puts $report "added [$inst getName] $master"
 }
 set register_count 0
+set register_clocks {}
 foreach register $eco_registers {
   lassign $register name master state connections
   if {$state ne "added"} continue
@@ -272,6 +273,11 @@ foreach register $eco_registers {
   set net [odb::dbNet_create $block eco_[db_name [string map {_reg {}} $name]]]
   [$inst findITerm Q] connect $net
   dict set new_nets "$name/Q" $net
+  # The register hangs on the tree of the clock port that synthesis gave it.
+  lassign [dict get $connections CLK] clock_kind clock_port
+  require {$clock_kind eq "port" && [$block findBTerm $clock_port] ne "NULL"} \
+    "the new register $name is clocked by [dict get $connections CLK], not by a clock port"
+  dict set register_clocks $inst $clock_port
   dict set new_cells $inst [dict remove $connections CLK]
   puts $report "added $name [dict get $twins $master]"
   incr register_count
@@ -472,9 +478,9 @@ dict for {inst connections} $new_cells {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Hang the new registers on the clk tree
-# A register takes the nearest leaf of the ungated tree that drives fewer than
-# eight clock pins. Failing that, it starts a new leaf at its own place, on the
+# Hang the new registers on their clock trees
+# A register takes the nearest leaf of the ungated tree of its clock port (clk
+# or reg_clk) that drives fewer than eight clock pins. Failing that, it starts a new leaf at its own place, on the
 # nearest net above the leaves that has room, with a copy of a leaf buffer
 # there, so that the new leaf is as deep as its siblings.
 proc is_register_leaf {net} {
@@ -487,10 +493,10 @@ proc is_register_leaf {net} {
   }
   expr {$registers > 0}
 }
-set clock_root [[$block findBTerm clk] getNet]
 set added_leaves 0
 dict for {inst connections} $new_cells {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock_root [[$block findBTerm [dict get $register_clocks $inst]] getNet]
   set xy [inst_xy $inst]
   set best NULL
   set best_distance {}
@@ -575,9 +581,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set quota [expr {($register_count + 7) / 8}]
 set chain_added {}
 for {set chain 0} {$chain < 8} {incr chain} { dict set chain_added $chain 0 }
-dict for {inst connections} $new_cells {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+# Registers of a clock other than clk come first, as only chain 0 holds their
+# clock's flops, ahead of its lockup latch, and a chain takes only its quota.
+set scan_order {}
+foreach first {1 0} {
+  dict for {inst connections} $new_cells {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {([dict get $register_clocks $inst] ne "clk") == $first} { lappend scan_order $inst }
+  }
+}
+foreach inst $scan_order {
   [$inst findITerm SCE] connect [pick_net $scan_enable [inst_xy $inst]]
+  set clock_root [[$block findBTerm [dict get $register_clocks $inst]] getNet]
   set leaf [[$inst findITerm CLK] getNet]
   set best NULL
   set best_cost {}

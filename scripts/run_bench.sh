@@ -9,22 +9,24 @@ PERIOD_NS=${CLK_PERIOD_NS:-8.695}
 OUT=${BENCH_OUT:-build/tb}
 mkdir -p "$OUT/logs"
 
-# --patch FILE runs the bench on a patched copy of the RTL (a bad case under tests/cases)
+# --patch FILE runs the bench on a patched copy of the RTL (a bad case under tests/cases),
+# and --revert FILE on a copy with that patch taken back (the RTL before a mend)
 patches=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --patch)
-      [ $# -ge 2 ] && [ -f "$2" ] || { echo "usage: $0 [--patch FILE]... [RUN]..."; echo "0 passed, 1 failed"; exit 2; }
-      patches+=("$2")
+    --patch|--revert)
+      [ $# -ge 2 ] && [ -f "$2" ] || { echo "usage: $0 [--patch FILE | --revert FILE]... [RUN]..."; echo "0 passed, 1 failed"; exit 2; }
+      patches+=("$1 $2")
       shift 2 ;;
     *) break ;;
   esac
 done
 
 # BENCH_TOP=reset_handshake_tb runs the reset and CONFIG handshake bench instead,
-# BENCH_TOP=stream_words_tb the stream port bench, BENCH_TOP=stream_flush_tb the
-# frame buffer flush bench of the low-power RTL, and BENCH_FILE another copy of
-# the main bench (release 1.1's)
+# BENCH_TOP=config_reset_tb the directed bench of a register-port reset at a
+# CONFIG send, BENCH_TOP=stream_words_tb the stream port bench,
+# BENCH_TOP=stream_flush_tb the frame buffer flush bench of the low-power RTL,
+# and BENCH_FILE another copy of the main bench (release 1.1's)
 BENCH_TOP=${BENCH_TOP:-kourou_rsd_tb}
 case "$BENCH_TOP" in
   kourou_rsd_tb)
@@ -52,6 +54,9 @@ case "$BENCH_TOP" in
   stream_flush_tb)
     BENCH_FILE=tests/bench/stream_flush_tb.sv
     RUNS=("+seed=1" "+seed=2 +stall=20 +gaps=10") ;;
+  config_reset_tb)
+    BENCH_FILE=tests/bench/config_reset_tb.sv
+    RUNS=("+phase_ns=3.3" "+phase_ns=14.1") ;;
   *)
     echo "unknown BENCH_TOP $BENCH_TOP"
     echo "0 passed, 1 failed"
@@ -73,9 +78,12 @@ if [ ${#patches[@]} -gt 0 ]; then
   rm -rf "$OUT/rtl"
   mkdir -p "$OUT/rtl"
   cp "${rtl[@]}" "$OUT/rtl/"
-  for patch_file in "${patches[@]}"; do
-    echo "patching the RTL copy in $OUT/rtl with $patch_file"
-    if ! patch -s -p1 -d "$OUT" < "$patch_file"; then
+  for entry in "${patches[@]}"; do
+    read -r how patch_file <<< "$entry"
+    direction=()
+    [ "$how" = --revert ] && direction=(-R)
+    echo "patching the RTL copy in $OUT/rtl with $how $patch_file"
+    if ! patch -s -p1 "${direction[@]}" -d "$OUT" < "$patch_file"; then
       echo "patch $patch_file does not apply"
       echo "0 passed, 1 failed"
       exit 1

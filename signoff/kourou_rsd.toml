@@ -71,12 +71,12 @@ reason = "toggle handshakes of the CONFIG write and the counter read; each toggl
 [[crossing]]
 scheme = "qualified"
 from = ["config_word[*]_reg"]
-reason = "the configuration word is held in reg_clk from before the request toggles until it is acknowledged, and the clk side loads it only on the synchronized request"
+reason = "outside a register-port reset, the configuration word is held in reg_clk from before the request toggles until it is acknowledged, and the clk side loads it only on the synchronized request; a register-port reset that meets the edge of a send can leave the word a mixture that the core loads when the cleared request arrives before register_active falls, a fault of the 1.0 RTL that the other builds mend"
 
 [[crossing]]
 scheme = "qualified"
 from = ["counters.read_select[*]_reg"]
-reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads only on the synchronized request"
+reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads only on the synchronized request; a register-port reset can change the select as the core captures on the cleared request, but the register port returns no value that the core captured before the reset ended"
 
 [[crossing]]
 scheme = "qualified"

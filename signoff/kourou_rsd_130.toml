@@ -75,12 +75,12 @@ reason = "toggle handshakes of the CONFIG write and the counter read; each toggl
 [[crossing]]
 scheme = "qualified"
 from = ["config_word[*]_reg"]
-reason = "the configuration word is held in reg_clk from before the request toggles until it is acknowledged, and the clk side loads it only on the synchronized request"
+reason = "the configuration word is loaded in reg_clk only at the edge that toggles the request, by an enable that is a flop which a register-port reset can only clear, and is held until the acknowledge returns; the clk side loads it only on a synchronized request edge that has held for a cycle while register_active is 1, and a reset that meets the toggling edge clears the request in step with register_active, which falls at most a cycle after the cleared request arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["counters.read_select[*]_reg"]
-reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads only on the synchronized request"
+reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads only on the synchronized request; a register-port reset can change the select as the core captures on the cleared request, but the register port returns no value that the core captured before the reset ended"
 
 [[crossing]]
 scheme = "qualified"
