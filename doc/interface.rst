@@ -8,10 +8,14 @@ asynchronous) and carries configuration, status and counters. Wherever two reque
 on one address or resource, the outcome is given under Requests that meet. The decoding rules,
 the effects of each reset and the clocking are given in *Kourou-RSD specification*.
 
-This document describes release 1.1. Release 1.1 adds one register, FAILED_BLOCKS at 0x2C,
-read through the same counter crossing as the other counters. Ports, other addresses,
-acknowledge timing and stream behaviour are those of release 1.0, in which 0x2C is an unused
-address that reads 0 and is acknowledged as a local access.
+This document describes the function of release 1.1 with the configuration crossing of
+release 1.4, which every build handed off from release 1.4 on has: release 1.1 at 115 MHz, the
+130 MHz grade and the low-power build. Release 1.1 adds one register, FAILED_BLOCKS at 0x2C,
+read through the same counter crossing as the other counters. Release 1.4 loads the
+configuration word a cycle later at each end of its crossing, so that a register-port reset
+cannot leave the core with a word that was never sent (Configuration transfer). Ports, other
+addresses and stream behaviour are those of release 1.0, in which 0x2C is an unused address
+that reads 0 and is acknowledged as a local access.
 
 
 Ports
@@ -206,9 +210,10 @@ comes first.
   after that reset
 * while the block being started has no free buffer
 
-A buffer is free once the block that last used it has been sent. While a buffer is free,
-``s_axis_tready`` stays high across a block boundary, and back-to-back blocks take 255·I
-cycles each. During the dropped tail of a long block ``s_axis_tready`` is high whether or not
+A buffer is free once the block that last used it has been sent: ``s_axis_tready`` is high
+again at the second ``clk`` edge after the edge that transfers that block's last output byte.
+While a buffer is free, ``s_axis_tready`` stays high across a block boundary, and back-to-back
+blocks take 255·I cycles each. During the dropped tail of a long block ``s_axis_tready`` is high whether or not
 a buffer is free, because the tail needs none. The time a short block takes to
 pass to the output is not specified.
 
@@ -223,6 +228,12 @@ The output is an 8-bit AXI4-Stream to the receiver. Blocks leave in the order in
 arrived. Each block is sent as 255·I bytes in transmission order, with ``m_axis_tlast`` on the
 last byte. On that beat ``m_axis_tuser`` bit c is 1 when codeword c failed, and bits I to 7
 are 0. On all other beats ``m_axis_tuser`` is 0.
+
+The output reader offers a released block's first byte a fixed number of cycles after the
+release, so that a block released at its fixed wait (*Kourou-RSD specification*, Output pace)
+can first be transferred at the (255·I − 251)th ``clk`` edge after the edge that transfers its
+last input byte. Once started, a block is sent at one byte a cycle while ``m_axis_tready`` is
+high.
 
 Once ``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata``, ``m_axis_tlast`` and
 ``m_axis_tuser`` stay stable until the byte is transferred, except at a core reset.
@@ -250,10 +261,11 @@ effect at the edge that raises ``reg_ack``. Back-to-back local transfers therefo
 at one every second cycle.
 
 Counters and LANE_LATENCY are core state. A read of them crosses to the core by a
-request/acknowledge toggle pair with a holding register, and ``reg_ack`` comes a few cycles of
-each clock later. The delay depends on the phase of the two clocks and is not fixed. While the
-core is in reset, as seen through the register port's synchronizer, such a read is held with
-``reg_ack`` low, and it completes once the core is out of reset.
+request/acknowledge toggle pair with a holding register. With the core out of reset,
+``reg_ack`` is high in the cycle after the sixth or seventh edge that samples ``reg_req`` high,
+depending on the phase of the two clocks. While the core is in reset, as seen through the
+register port's synchronizer, such a read is held with ``reg_ack`` low, and it completes once
+the core is out of reset.
 
 All accesses are acknowledged. Other addresses read 0, and writes to them and to read-only
 registers are ignored. Only the exact addresses in the register map are registers (0x11 reads
@@ -282,8 +294,11 @@ Register map
    * - 0x08
      - STATUS
      - RO
-     - [0] core in reset, as seen through the synchronizer. [1] configuration transfer
-       pending.
+     - [0] core in reset, as seen through the synchronizer. After a register-port reset, bit 0
+       reads 1 for the first two ``reg_clk`` cycles after the synchronized reset releases, also
+       when the core is not in reset. [1] configuration transfer pending. Bit 1 is also 1 from
+       when the register port sees a core reset until the core has loaded the CONFIG value sent
+       again after it, with or without a write. Bits 31:2 read 0.
    * - 0x10
      - BLOCKS
      - RO
@@ -363,8 +378,9 @@ Counters
 
 The seven counters are 32 bits wide, wrap at 2\ :sup:`32`, live in the core domain and are
 cleared by the core reset. All counts of one block are added in the same ``clk`` cycle, when
-the block leaves DECODE. LENGTH_ERRORS is the exception. It counts a short block when it closes
-and a long block when its tail's TLAST is transferred.
+the block leaves DECODE. Blocks leave DECODE in the order in which they closed, short blocks
+included. LENGTH_ERRORS is the exception. It counts a short block when it closes and a long
+block when its tail's TLAST is transferred.
 
 FAILED_BLOCKS counts a block once however many of its codewords failed, so it gives the
 number of delivered blocks whose TUSER flags are not all 0. A short block counts, because all
@@ -379,22 +395,27 @@ captures the request. A count added at the edge that ends that cycle is not incl
 
 LANE_LATENCY byte l holds the largest number of ``clk`` cycles seen since the core reset from
 the edge that registers one of lane l's root flags to the edge at which the frame buffer
-latches the corrected word. It is 0 before lane l has corrected a byte. At ``LANES = 3`` byte
-3 is 0. The expected value of a lane that has corrected a byte is 8, against the
-specification's limit of 10.
+latches the corrected word. It is 0 until lane l has written a changed byte, in a correction
+or a restore pass, whether or not the decode succeeds. At ``LANES = 3`` byte 3 is 0. The
+expected value of a lane that has corrected a byte is 8, against the specification's limit of
+10.
 
 Configuration transfer
 ----------------------
 
-The register port holds the configuration word and toggles a request. The core loads the word
-at the synchronized edge of the request and toggles an acknowledge back.
+The register port loads the configuration word and toggles a request at one edge, a cycle
+after it decides to send. The core loads the word a cycle after the synchronized edge of the
+request arrives, if the register port is still seen out of reset, and toggles an acknowledge
+back.
 
 * An accepted CONFIG write sets STATUS bit 1. If no transfer is pending, a transfer of the
   new value starts at once.
 * A CONFIG write while a transfer is pending is sent after that transfer's acknowledge. The
   value sent is the one CONFIG holds at that moment. Of several writes during one transfer,
   only the last reaches the core.
-* STATUS bit 1 returns to 0 once the core has loaded the value that CONFIG holds.
+* STATUS bit 1 returns to 0 once the core has loaded the value that CONFIG holds. With the core
+  out of reset and no other transfer pending, bit 1 reads 0 from the sixth ``reg_clk`` edge
+  after the edge that acknowledges the write (before release 1.4, from the fourth or fifth).
 * When the register port sees the core leave reset, it sends CONFIG again. When the register
   port itself leaves reset, it sends its reset value.
 
@@ -438,8 +459,10 @@ Requests that meet
        completes and returns the value after the reset, which is 0 unless a block has been
        counted since.
    * - Core reset while a counter read is crossing
-     - The read is held and sent again after the core leaves reset. It returns the value after
-       the reset. No stale acknowledge arrives.
+     - A read that the core captured before the assertion can still complete with its captured
+       value, with ``reg_ack`` at one of the first two ``reg_clk`` edges after the assertion.
+       Any other read is held and sent again after the core leaves reset, and returns the value
+       after the reset. No stale acknowledge arrives.
    * - Core reset while a configuration transfer is crossing
      - The core loses its configuration. The register port sends CONFIG again after the core
        leaves reset, and STATUS bit 1 stays 1 until it is loaded.
@@ -449,7 +472,9 @@ Requests that meet
    * - Register-port reset while a configuration transfer is crossing
      - The core's end of the handshake clears. The core keeps the configuration it loaded last,
        which may be the old word or the one in transfer, until it loads the reset value sent
-       after the release.
+       after the release. It loads no other word, also when the reset meets the edge that sends
+       the word. Before release 1.4 such a reset can leave the core with a mixture of the old
+       word, the word in transfer and the reset value until it loads the reset value.
    * - Register-port reset while a counter read is crossing
      - The read is abandoned and the core's end clears. No stale value reaches a later read.
    * - Core reset during stream transfers

@@ -543,7 +543,11 @@ rounds differs. If the output reader started each block as soon as its decode en
 spread would reach the output as gaps between blocks, although the average pace still held.
 The buffer manager therefore releases a block to the output reader no earlier than a fixed
 wait after the block closed: 255·I − 256 cycles (1,784 at depth 8, 764 at depth 4, none at
-depth 1). A block whose decode ends later is released when its decode ends. At sustained
+depth 1). A block whose decode ends later is released when its decode ends. The output reader
+offers a released block's first byte a fixed number of cycles after the release, so that a
+block released at its fixed wait can first be transferred at the (255·I − 251)th ``clk`` edge
+after the edge that transfers its last input byte. Once started, a block is sent at one byte a
+cycle while ``m_axis_tready`` is high. At sustained
 input every block at depth 8 that decodes within 1,784 cycles of closing is sent exactly 2,040
 cycles after the one before, and its buffer is free again 250 cycles before it is needed.
 
@@ -564,7 +568,15 @@ Each domain sees the other's reset state through a synchronizer, and either rese
 ends of all handshakes between the domains. A handshake signal that a reset clears passes
 through a different synchronizer from the reset itself and can arrive one cycle earlier. The
 register port therefore confirms a read acknowledge one cycle later, while the core is still
-seen out of reset, and a cleared toggle is never taken for an acknowledge.
+seen out of reset, and a cleared toggle is never taken for an acknowledge. In the same way the
+core loads the configuration word a cycle after a request edge arrives, only if the request
+has held and the register port is still seen out of reset, so a cleared request is never
+taken for a new one. The register port loads that word only at the edge that toggles the
+request, from a load enable held in a flop of its own, which its reset can only clear. A reset
+asserted at any other time leaves the word as it is, and one that meets that edge clears the
+request in step with the reset that the core sees, so the core never loads a word that the
+register port did not send. Release 1.0 has neither guard (*Kourou-RSD interface*, Requests
+that meet).
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` come from flops cleared by the
 synchronized reset of their domain. No port therefore accepts a transfer while the logic
@@ -595,7 +607,8 @@ Register-port reset alone
 -------------------------
 
 * CONFIG returns to its reset value, and the register port sends it to the core after the
-  release. Until the core loads it, the core keeps its previous configuration.
+  release. Until the core loads it, the core keeps its previous configuration: the word it
+  loaded last, or the word in transfer if the reset came after the core took it.
 * Blocks already sampled keep their configuration, and the streams are not disturbed.
 * The counters are kept.
 
@@ -1393,6 +1406,32 @@ must make its run fail.
    * - ``tests/cases/config_request_bad/register_port.patch``
      - the CONFIG request returns to 1 one ``reg_clk`` cycle after each toggle to 0
      - registers
+
+Register-port reset at a CONFIG send
+------------------------------------
+
+A simulation resolves a reset that meets a clock edge one way, so no bench run that drives the
+ports alone can show what the configuration crossing does when a register-port reset meets the
+edge that sends a word. ``tests/bench/config_reset_tb.sv`` gives that meeting its two worst
+outcomes by force. With the request at 1 and CONFIG 0x4625 loaded in the core, it writes
+0x5194 and asserts ``reg_rst_n`` at the ``reg_clk`` edge that toggles the request. At that
+instant it sets the register port's held word to 0x5F8D, a mixture of the old word, the word
+in transfer and the reset value 0x4818 (depth 13, span 0, cap 62), and it holds
+``register_active`` high for one ``clk`` cycle after the cleared request reaches the core's
+synchronizer output. At every ``clk`` edge it checks that the core holds a word that passes the
+field check and that the register port sent. While the reset lasts the core must hold 0x4625
+or 0x5194, and after the release the reset value. Before the case it times 24 CONFIG writes at
+drifting phases of the two clocks and prints the ``reg_clk`` edges, counted from the one that
+acknowledges the write, from which STATUS bit 1 reads 0.
+
+The bench reaches inside the design by the RTL's names, so it runs on RTL alone and is not a
+bench of the sign-off configurations. ``make config-reset-bench`` runs it, at two phases of
+``reg_clk``, on the 1.1 sources (which the 130 MHz grade shares) and on the low-power build's.
+``make config-reset-bench-test`` runs it on the 1.1 RTL with the crossing's mend taken back
+(``scripts/run_bench.sh --revert eco/crossing.patch``), where both runs must fail with the
+mixture held by the core. The bench covers the core's end of the crossing. That the register
+port changes the word only at the edge that toggles the request follows from its enable being a
+flop that the reset can only clear, which a zero-delay simulation cannot show failing.
 
 
 Layout checks
