@@ -292,11 +292,17 @@ reset-bench-test:
 # sign-off configurations. It runs on the 1.1 sources, which the 130 MHz grade
 # shares, and on the low-power build's. The failing case is the 1.1 RTL with
 # the crossing's mend taken back.
-.PHONY: config-reset-bench config-reset-bench-test
+.PHONY: config-reset-bench config-reset-bench-eco config-reset-bench-lp config-reset-bench-test
 CONFIG_RESET_BAD := tests/cases/config_reset_unmended
-config-reset-bench: eco-sources lp-sources
-	BENCH_TOP=config_reset_tb BENCH_OUT=build/config_reset/eco RTL_FILES="$(ECO_RTL_FILES)" scripts/run_bench.sh
-	BENCH_TOP=config_reset_tb BENCH_OUT=build/config_reset/lp RTL_FILES="$(LP_RTL_FILES)" scripts/run_bench.sh
+# Each build's checks run it in a folder of their own, as make signoff runs them side by side.
+CONFIG_RESET_OUT ?= build/config_reset
+config-reset-bench: config-reset-bench-eco config-reset-bench-lp
+
+config-reset-bench-eco: eco-sources
+	BENCH_TOP=config_reset_tb BENCH_OUT=$(CONFIG_RESET_OUT)/eco RTL_FILES="$(ECO_RTL_FILES)" scripts/run_bench.sh
+
+config-reset-bench-lp: lp-sources
+	BENCH_TOP=config_reset_tb BENCH_OUT=$(CONFIG_RESET_OUT)/lp RTL_FILES="$(LP_RTL_FILES)" scripts/run_bench.sh
 
 config-reset-bench-test: eco-sources
 	@rm -rf build/config_reset/unmended/logs
@@ -738,7 +744,8 @@ eco-four-state: eco-sources
 	FOUR_STATE_DESIGN=eco/design.json FOUR_STATE_OUT=$(ECO)/checks/four_state scripts/four_state.sh
 
 .PHONY: eco-checks eco-signoff eco-release
-eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove eco-four-state
+eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove eco-four-state \
+  config-reset-bench-eco config-reset-bench-test
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test \
 	  four-state-netlist four-state-netlist-test $(ECO_OWN) FOUR_STATE_NETLIST_DESIGN=eco/design.json
 
@@ -800,6 +807,7 @@ grade-function: eco-sources
 # the sign-off run and the checks that read its reports, because it stands in
 # signoff/pending.
 grade-checks: eco-sources floorplan
+	$(MAKE) config-reset-bench-eco CONFIG_RESET_OUT=$(GRADE)/checks/config_reset
 	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
 	  utilization fanout-registers lef-antenna-test check-model check-model-test four-state-netlist-test \
 	  four-state-resolve four-state-resolve-test $(GRADE_OWN) FOUR_STATE_NETLIST_DESIGN=grade/design.json
@@ -931,7 +939,7 @@ lp-ci-flow: lp-check-floorplan lp-early
 # Own checks of the low-power build's routed block and views
 LP_LEAD = CLOCK_TREE_FLAGS="--lead-window $(LP)/checks/sram_window/sram_window.txt"
 .PHONY: lp-ci-flow lp-checks lp-signoff lp-window lp-steady lp-breakdown lp-release
-lp-checks: lp-sources floorplan lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test
+lp-checks: lp-sources floorplan lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test config-reset-bench-lp
 	$(MAKE) stream-bench STREAM_BENCH_RTL="$(LP_RTL_FILES)" STREAM_BENCH_OUT=$(LP)/checks/stream_bench
 	$(LP_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
 	  utilization fanout-registers lef-antenna-test check-model check-model-test four-state-netlist-test \

@@ -101,9 +101,9 @@ in the register map.
 - `make eco` builds the ECO alone from the 1.0 final database: synthesis of the patched RTL by
   the frozen synthesis script, the logic difference (`flow/eco_diff.py`), and the layout edit
   (`flow/eco_logic.tcl`), which copies the changed registers' cones, sweeps the gates they
-  replace, places the new cells with every start cell locked, repairs the new nets, hangs the
-  new flops on the `clk` tree, stitches them into the scan chains, reroutes the touched nets
-  and refills. The frozen finish script then writes `build/eco/final` and the GDS.
+  replace, places the new cells with every start cell locked, repairs the new nets, hangs each
+  new flop on the tree of its clock port, stitches it into a scan chain, reroutes the touched
+  nets and refills. The frozen finish script then writes `build/eco/final` and the GDS.
 - `make eco-views` writes the 1.1 views to `build/eco/views`; the text views are committed
   under `views/1.1/`. The LEF is the same as 1.0's; the Liberty and SDC changes are listed in
   *Kourou-RSD integration notes*, Release 1.1 views.
@@ -262,7 +262,8 @@ make ci
 ```
 
 This runs the model's tests, the four-state reset check in Icarus, the reset and CONFIG
-handshake bench and the counter bank's unit bench with their failing cases, `signoff run --only
+handshake bench, the directed bench of a register-port reset at a CONFIG send and the counter
+bank's unit bench with their failing cases, `signoff run --only
 lock,design,bench,coverage,mutants` (the bench, its coverage of the RTL and the mutants), the
 same lock, design and bench items of the release 1.1 configuration on the patched copy, the
 failing case of the ECO's swept-cell list check, the flow through global placement with the
@@ -326,6 +327,7 @@ at exactly 7.692 ns, which fails (Open items).
 | Target | Check |
 | --- | --- |
 | `reset-bench`, `reset-bench-test` | each reset at its minimum length in each cycle of a CONFIG transfer, and an access in the first cycle after it ends (`tests/bench/`) |
+| `config-reset-bench`, `config-reset-bench-test` | a register-port reset at the edge of a CONFIG send, with the held word forced to a mixture that fails the field check and `register_active` held a cycle late, on the 1.1 and low-power RTL; the failing case is the 1.1 RTL without the crossing's mend |
 | `unit-counters`, `unit-counters-test` | FAILED_BLOCKS and the other counters past 2^16 in a unit bench of `counter_bank` |
 
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make release` then applies
@@ -345,8 +347,8 @@ the release bars in a run of its own, since the command does not record in a rel
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `views/` | committed hand-off views (LEF, Liberty, SDC) of 1.0, written by `make views`, of 1.1 under `views/1.1/`, written by `make eco-views`, and of the 130 MHz grade under `views/130/`, written by `make grade-views` |
 | `grade/` | the design file of the 130 MHz grade |
-| `tests/bench/` | the reset and CONFIG handshake bench, an extra bench of every configuration |
-| `eco/` | the release 1.1 patches of the RTL, model and bench, the design file of the patched copy, and the focused mutant list |
+| `tests/bench/` | the reset and CONFIG handshake bench, an extra bench of every configuration, the stream benches, and the directed bench of a register-port reset at a CONFIG send, which runs on RTL alone |
+| `eco/` | the release 1.1 patches of the RTL, model and bench, the release 1.4 patch of the configuration crossing, the design file of the patched copy, and the focused mutant list |
 | `tests/formal/` | proofs behind four mutant survivors |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO's difference, layout, swept-cell and picture scripts |
 | `scripts/` | the project's own checks |
