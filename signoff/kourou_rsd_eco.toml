@@ -118,6 +118,41 @@ start = "build/flow/final/kourou_rsd.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 # the swept gates, repeaters and diodes, as build/eco/logic/changes.txt lists them
 except = [
+  "_61668_",
+  "_61667_",
+  "_61666_",
+  "_61665_",
+  "_61664_",
+  "_83444_",
+  "_61672_",
+  "_61671_",
+  "_61670_",
+  "_83442_",
+  "_61663_",
+  "_83445_",
+  "_82991_",
+  "_61661_",
+  "_61659_",
+  "_61657_",
+  "_83447_",
+  "_83437_",
+  "_83499_",
+  "_61492_",
+  "_61480_",
+  "_61478_",
+  "_61476_",
+  "_61475_",
+  "_61437_",
+  "_83497_",
+  "_61491_",
+  "_61490_",
+  "_61489_",
+  "_61487_",
+  "_61485_",
+  "_61484_",
+  "_61483_",
+  "_61482_",
+  "_61481_",
   "_62440_",
   "_62377_",
   "_62370_",
@@ -185,6 +220,25 @@ except = [
   "_61612_",
   "_41752_",
   "_80325_",
+  "_83460_",
+  "_83443_",
+  "_61669_",
+  "_61662_",
+  "place10968",
+  "_61660_",
+  "_61658_",
+  "_61656_",
+  "_83446_",
+  "place10969",
+  "_83498_",
+  "_61477_",
+  "load_slew19504",
+  "_61436_",
+  "place10973",
+  "_61488_",
+  "_61486_",
+  "place10974",
+  "wire19505",
   "_62439_",
   "_62376_",
   "_62375_",
@@ -230,8 +284,8 @@ except = [
   "_62384_",
   "_61643_",
   "_61639_",
-  "_61642_",
   "_61608_",
+  "_61604_",
   "_61605_",
   "_61601_",
   "_61597_",
@@ -257,7 +311,9 @@ except = [
   "_61634_",
   "_61504_",
   "_83457_",
+  "_61630_",
   "_61631_",
+  "_61626_",
   "_61627_",
   "_61623_",
   "_61620_",
@@ -265,8 +321,10 @@ except = [
   "_61614_",
   "_61611_",
   "_41751_",
-  "_80323_",
-  "_80324_",
+  "_83459_",
+  "place10970",
+  "_61653_",
+  "_61434_",
   "_62438_",
   "_62374_",
   "_62366_",
@@ -276,7 +334,7 @@ except = [
   "_62354_",
   "_62352_",
   "_62348_",
-  "_62347_",
+  "_62349_",
   "_62343_",
   "_62342_",
   "_62338_",
@@ -294,7 +352,6 @@ except = [
   "_62301_",
   "_62297_",
   "_62298_",
-  "_62296_",
   "_62292_",
   "_62293_",
   "_62291_",
@@ -308,10 +365,13 @@ except = [
   "_62241_",
   "_62236_",
   "_62423_",
+  "_62424_",
   "_62422_",
   "_62220_",
+  "_62227_",
   "_62212_",
   "_83417_",
+  "_83418_",
   "_83416_",
   "_62417_",
   "wire19310",
@@ -320,7 +380,6 @@ except = [
   "_62395_",
   "wire19334",
   "_62383_",
-  "_61637_",
   "place9823",
   "place9824",
   "place9825",
@@ -329,7 +388,11 @@ except = [
   "_61548_",
   "_61636_",
   "place9828",
+  "_61625_",
   "place9829",
+  "_61433_",
+  "_61652_",
+  "_61432_",
   "_62435_",
   "_62437_",
   "_62434_",
@@ -368,6 +431,8 @@ except = [
   "_62262_",
   "_62265_",
   "_62249_",
+  "place10460",
+  "place10447",
   "_62421_",
   "_62415_",
   "_62416_",
@@ -389,12 +454,10 @@ except = [
   "_62436_",
   "_62372_",
   "_62428_",
-  "_62429_",
   "_62427_",
   "_62430_",
   "_62306_",
   "_62308_",
-  "place10965",
   "_62278_",
   "_62408_",
   "_62407_",
@@ -405,10 +468,11 @@ except = [
   "_62388_",
   "_62386_",
   "_62389_",
+  "_62378_",
   "_62379_",
+  "_61493_",
   "_41750_",
   "place10455",
-  "place10456",
   "_41748_",
   "_41746_",
   "_41745_",
