@@ -22,6 +22,7 @@ export SYNTH_DIR := $(FLOW)/synth
 export FLOORPLAN_DIR := $(FLOW)/floorplan
 export SCAN_DIR := $(FLOW)/scan
 export PDN_DIR := $(FLOW)/pdn
+export CHANNELS_DIR := $(FLOW)/channels
 export PLACE_DIR := $(FLOW)/place
 export STITCH_DIR := $(FLOW)/stitch
 export CTS_DIR := $(FLOW)/cts
@@ -70,6 +71,13 @@ VIEW_SETTINGS = $(if $(MODEL_EDGE_ARCS), model_edge_arcs $(MODEL_EDGE_ARCS))
 
 # Pins copied from a released floorplan, for the 130 MHz grade
 export PIN_START ?=
+
+# Cell density limit in the channels between the frame buffers, in percent
+# (flow/channels.tcl), for the low-power build only. Set, placement reads the
+# channels stage's database; unset, the power grid's, as released, with the
+# same stamp.
+export PLACE_CHANNEL_DENSITY ?=
+PLACE_FROM = $(if $(PLACE_CHANNEL_DENSITY),$(CHANNELS_DIR),$(PDN_DIR))
 
 # Last mends against a second extraction (flow/mend.tcl), for the low-power
 # build only. Set to 1, the final database is made from the mend stage's;
@@ -140,12 +148,19 @@ $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.sha256
 
 pdn: $(PDN_DIR)/$(TOP).odb
 
+# Channel density limits, for the low-power build
+$(CHANNELS_DIR)/inputs.sha256: $(PDN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(PDN_DIR)/$(TOP).odb flow/kit.tcl flow/channels.tcl, channel_density $(PLACE_CHANNEL_DENSITY))
+
+$(CHANNELS_DIR)/$(TOP).odb: $(CHANNELS_DIR)/inputs.sha256
+	$(call run_stage,channels,$(OPENROAD) -exit -no_init flow/channels.tcl)
+
 # Global and detailed placement
-$(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(PDN_DIR)/$(TOP).odb flow/kit.tcl flow/place.tcl constraints/func.sdc,$(call stage_settings,PLACE_%))
+$(PLACE_DIR)/inputs.sha256: $(PLACE_FROM)/$(TOP).odb FORCE
+	$(call stamp,$(PLACE_FROM)/$(TOP).odb flow/kit.tcl flow/place.tcl constraints/func.sdc,$(call stage_settings,PLACE_%))
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha256
-	$(call run_stage,place,$(OPENROAD) -exit -no_init flow/place.tcl)
+	$(call run_stage,place,env PDN_DIR=$(PLACE_FROM) $(OPENROAD) -exit -no_init flow/place.tcl)
 
 place: $(PLACE_DIR)/$(TOP).odb
 
@@ -362,7 +377,7 @@ ci: model-test four-state reset-bench reset-bench-test config-reset-bench config
   lp-function lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test lp-ci-flow
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(FLOW)/place $(FLOW)/early \
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/scan $(FLOW)/pdn $(CHANNELS_DIR) $(FLOW)/place $(FLOW)/early \
 	  $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(MEND_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
@@ -899,7 +914,7 @@ LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES = $(addprefix $(LP)/src/,$(RTL_FILES))
 LP_SETTINGS ?= PLACE_OPTIONS="-density 0.65 -pad_left 1 -pad_right 1 -routability_driven" CTS_CLUSTER_DIAMETER=80 \
   CTS_SPREAD_AIM=0.20 CTS_LEAF_SLEW=125 CTS_GATE_HANG=0.1 CTS_INPUT_SLACK=1.0 CTS_SETUP_MARGIN=0.35 \
-  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100 MEND=1
+  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100 MEND=1 PLACE_CHANNEL_DENSITY=0
 LP_MAKE = $(MAKE) --no-print-directory FLOW=$(LP)/flow VIEWS_DIR=$(LP)/views RTL_FILES="$(LP_RTL_FILES)" \
   PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb" $(LP_SETTINGS)
 LP_OWN = OWN_SIGNOFF=build/signoff/lp_full OWN_OUT=$(LP)/checks
