@@ -332,6 +332,30 @@ config-reset-bench-test: eco-sources
 	  { echo "config-reset-bench-test: FAIL the bench did not report: $$line"; exit 1; }; done < $(CONFIG_RESET_BAD)/expected.txt
 	@echo "config-reset-bench-test: PASS"
 
+# STATUS bit 1 timing of the reset and CONFIG handshake bench, and its failing case
+# The 1.1 sources and the low-power build's run the bench with +status_edge=6,
+# as their sign-off configurations do. The failing case loads a request edge
+# in the cycle it arrives, without the core's confirmation, which clears STATUS
+# bit 1 one clk cycle earlier at some phases of the two clocks.
+.PHONY: status-edge-bench status-edge-bench-test
+STATUS_EDGE_BAD := tests/cases/config_load_unconfirmed
+status-edge-bench: eco-sources lp-sources
+	BENCH_TOP=reset_handshake_tb BENCH_OUT=build/status_edge/eco BENCH_PLUSARGS=+status_edge=6 RTL_FILES="$(ECO_RTL_FILES)" scripts/run_bench.sh
+	BENCH_TOP=reset_handshake_tb BENCH_OUT=build/status_edge/lp BENCH_PLUSARGS=+status_edge=6 RTL_FILES="$(LP_RTL_FILES)" scripts/run_bench.sh
+
+status-edge-bench-test: eco-sources
+	@rm -rf build/status_edge/unconfirmed/logs
+	@mkdir -p build/status_edge/unconfirmed
+	@echo "status-edge-bench-test: a request edge loaded without confirmation must fail the bench"
+	@if BENCH_TOP=reset_handshake_tb BENCH_OUT=build/status_edge/unconfirmed BENCH_PLUSARGS=+status_edge=6 RTL_FILES="$(ECO_RTL_FILES)" \
+	  scripts/run_bench.sh --patch $(STATUS_EDGE_BAD)/config_receiver.patch > build/status_edge/unconfirmed/run.log 2>&1; then \
+	  echo "status-edge-bench-test: FAIL the unconfirmed load passed"; exit 1; fi
+	@grep -q "0 passed, 3 failed" build/status_edge/unconfirmed/run.log || \
+	  { echo "status-edge-bench-test: FAIL not every run failed"; exit 1; }
+	@while read -r line; do grep -qF "$$line" build/status_edge/unconfirmed/logs/*.log || \
+	  { echo "status-edge-bench-test: FAIL the bench did not report: $$line"; exit 1; }; done < $(STATUS_EDGE_BAD)/expected.txt
+	@echo "status-edge-bench-test: PASS"
+
 # Stream port bench across block lengths, depths and buffer rotation, and its failing case
 # The bench runs on the 1.1 RTL copy unless STREAM_BENCH_RTL names another
 # patched copy. The bad case drops the input writer's byte mask at position
@@ -372,7 +396,7 @@ unit-counters-test: eco-sources
 	  { echo "unit-counters-test: FAIL not every seed failed"; exit 1; }
 	@echo "unit-counters-test: PASS"
 
-ci: model-test four-state reset-bench reset-bench-test config-reset-bench config-reset-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
+ci: model-test four-state reset-bench reset-bench-test config-reset-bench config-reset-bench-test status-edge-bench status-edge-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
   ci-flow early grade-function grade-ci-flow stream-bench stream-bench-test power-breakdown-test \
   lp-function lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test lp-ci-flow
 
@@ -819,8 +843,8 @@ grade-function: eco-sources
 
 # Own checks of the grade's routed block and views
 # The Icarus four-state check of the netlist runs last in grade-signoff, after
-# the sign-off run and the checks that read its reports, because it stands in
-# signoff/pending.
+# the sign-off run and the checks that read its reports, because on earlier
+# grade netlists it failed on the gate models' pessimism.
 grade-checks: eco-sources floorplan
 	$(MAKE) config-reset-bench-eco CONFIG_RESET_OUT=$(GRADE)/checks/config_reset
 	$(GRADE_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \

@@ -107,6 +107,30 @@ The clock insertion delays, power and IR figures in the sections below are those
 of one ``clk`` period, which the 1.1 layout meets.
 
 
+Release 1.4 views
+-----------------
+
+Release 1.4 mends the configuration crossing (*Kourou-RSD interface*, Configuration transfer)
+in the three builds handed off, and replaces their committed views: ``views/1.1/``,
+``views/130/`` and ``views/lp/``. No port, pin shape, pin order, outline, obstruction or supply
+strap changes, and the constraint files and their values are those of each build before. By a
+comparison of the committed files with those of release 1.3:
+
+* 1.1 ECO: the LEF is byte for byte the same. The ECO is made again from the same 1.0 final
+  database and adds 588 cells (1.3: 515), so the Liberty arcs of the register port and of the
+  resets moved again: at the slow corner the largest ``reg_*`` input setup arc is 2.226 ns
+  (1.3: 2.116 ns, on ``reg_addr[4]``) and the largest reset recovery arc 2.447 ns (3.110 ns).
+  31 of the 111 pins have an arc that moved by more than 20 ps. The SDC's ``-reference_pin``
+  of each port budget names another register near the mean of the tree; the budgets are the
+  same.
+* 130 MHz grade: built afresh, so every arc was measured again. At the slow corner the largest
+  stream input setup arc is 1.966 ns (1.3: 1.851 ns, on ``s_axis_tvalid``), the largest
+  ``reg_*`` input setup arc 1.444 ns (1.363 ns) and the largest reset recovery arc 2.447 ns
+  (1.974 ns); 50 of the 111 pins have an arc that moved by more than 20 ps. In the LEF only the
+  antenna gate areas of 14 input pins differ (seven ``reg_wdata`` bits, six ``scan_in`` bits and
+  ``scan_mode``).
+* Low-power build: @@LP@@
+
 130 MHz grade views
 -------------------
 

@@ -1191,9 +1191,13 @@ accesses of the two stream units and put the register banks that hold their valu
 behind clock gates. The clock tree is built for the 0.35 ns spread limit rather than for the
 smallest spread, and cells with setup slack to spare are downsized after routing. Every such
 setting is a variable of the stage scripts whose default is the released value, so the 1.0, 1.1
-and 130 MHz builds are not changed. After the ECO stage, a mend stage of the low-power build
-alone extracts the routed wires again and routes again each net that extracts open, sizes up
-each driver over the slow slew limit and each late leaf buffer of ``clk``, and repairs hold.
+and 130 MHz builds are not changed. Before placement, a channels stage of the low-power build
+alone keeps the two channels between the frame buffers free of cells, from the core's south
+edge to the top of the strip in front of the pin edges, so that they carry the stream pins'
+wires and the frame buffers' pin escapes. After the ECO stage, a mend stage of the low-power
+build alone extracts the routed wires again and routes again each net that extracts open, sizes
+up each driver over the slow slew limit and each late leaf buffer of ``clk``, and repairs
+hold.
 
 Stream buffer accesses by whole words
 -------------------------------------
@@ -1432,6 +1436,16 @@ bench of the sign-off configurations. ``make config-reset-bench`` runs it, at tw
 mixture held by the core. The bench covers the core's end of the crossing. That the register
 port changes the word only at the edge that toggles the request follows from its enable being a
 flop that the reset can only clear, which a zero-delay simulation cannot show failing.
+
+The core's confirmation cycle also shows at the ports, and the sign-off's mutants see only the
+benches of the configurations, so the reset and CONFIG handshake bench checks it there. With
+``+status_edge=6``, which the 1.1, grade and low-power configurations give it, it writes CONFIG
+16 times at drifting phases of the two clocks and reads STATUS with the request first sampled
+at the fifth ``reg_clk`` edge after the acknowledging edge, where bit 1 must read 1, and 16
+times more at the sixth, where it must read 0. ``make status-edge-bench`` runs it so on the 1.1
+and low-power sources, and ``make status-edge-bench-test`` on the 1.1 RTL with the core loading a
+request edge in the cycle in which it arrives (``tests/cases/config_load_unconfirmed``), where
+every run must fail at the fifth edge.
 
 
 Layout checks

@@ -141,9 +141,11 @@ if [ -n "${SEEDS:-}" ]; then
   selected=("${seeded[@]}")
 fi
 
-# run, reading the scenarios from CASES_DIR when it is set
+# run, reading the scenarios from CASES_DIR when it is set, with the plusargs in
+# BENCH_PLUSARGS added to every run
 extra=()
 [ -n "${CASES_DIR:-}" ] && extra+=("+cases=$CASES_DIR")
+[ -n "${BENCH_PLUSARGS:-}" ] && read -r -a more <<< "$BENCH_PLUSARGS" && extra+=("${more[@]}")
 passed=0
 failed=0
 for run in "${selected[@]}"; do

@@ -496,4 +496,5 @@ max = 746
 [[extra_bench]]
 top = "reset_handshake_tb"
 files = ["tests/bench/reset_handshake_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+# +status_edge=6: STATUS bit 1 reads 0 from the sixth reg_clk edge after the write's acknowledge
+plusargs = ["+seed=1 +status_edge=6", "+seed=2 +status_edge=6", "+seed=3 +status_edge=6"]

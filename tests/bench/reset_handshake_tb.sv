@@ -592,6 +592,60 @@ module reset_handshake_tb;
     end
   endtask
 
+  // STATUS bit 1 after a CONFIG write, at the ports
+  // With +status_edge=N, each of 16 CONFIG writes at drifting phases of the two clocks is followed
+  // by one STATUS read whose request is first sampled at reg_clk edge N - 1 or N after the edge that
+  // acknowledges the write: bit 1 must read 1 at the first and 0 at the second. A configuration
+  // names N for the RTL it signs off (6 with the configuration crossing of release 1.4).
+  int status_edge;
+
+  task automatic status_after_write(input int offset, output logic [31:0] status);
+    logic [31:0] word;
+    word = other_config(config_value);
+    @(negedge reg_clk);
+    #(real'(random_next() % 5000) / 1000.0);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDRESS_CONFIG;
+    reg_wdata = word;
+    @(negedge reg_clk);
+    if (!reg_ack)
+      fail("CONFIG write for the STATUS timing not acknowledged at the first edge");
+    config_value = word;
+    transfers_done++;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    repeat (offset - 1) @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_addr = ADDRESS_STATUS;
+    @(negedge reg_clk);
+    if (!reg_ack)
+      fail("STATUS read for the STATUS timing not acknowledged at the first edge");
+    status = reg_rdata;
+    transfers_done++;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic check_status_edge();
+    logic [31:0] status;
+    for (int trial = 0; trial < 16; trial++) begin
+      repeat (random_range(0, 3)) @(negedge clk);
+      status_after_write(status_edge - 1, status);
+      if (!status[1])
+        fail($sformatf("STATUS bit 1 reads 0 at reg_clk edge %0d after the acknowledging edge, expected 1",
+                       status_edge - 1));
+      wait_config_loaded("STATUS timing");
+      repeat (random_range(0, 3)) @(negedge clk);
+      status_after_write(status_edge, status);
+      if (status[1])
+        fail($sformatf("STATUS bit 1 reads 1 at reg_clk edge %0d after the acknowledging edge, expected 0",
+                       status_edge));
+      wait_config_loaded("STATUS timing");
+    end
+    note($sformatf("reset_handshake: STATUS bit 1 checked at reg_clk edges %0d and %0d after 32 CONFIG writes",
+                   status_edge - 1, status_edge));
+  endtask
+
   // watchdog
   real watchdog_limit;
 
@@ -690,6 +744,10 @@ module reset_handshake_tb;
     sweep = transfer_cycles + 4;
     note($sformatf("a configuration transfer takes about %0d clk cycles; sweeping %0d offsets", transfer_cycles,
                    sweep));
+    status_edge = 0;
+    void'($value$plusargs("status_edge=%d", status_edge));
+    if (status_edge > 0)
+      check_status_edge();
 
     // handshake idle, both toggle states, each release order
     for (int order = 0; order < 3; order++)

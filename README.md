@@ -238,6 +238,42 @@ commits after it change only documents, run records, the text of a `signoff/pend
   slow corner and SRAM leads of 1.06 to 1.19 ns, inside the 0.865 to 3.936 ns window derived on
   its layout.
 
+## Release 1.4
+
+Release 1.4 mends the configuration crossing in every build handed off: release 1.1 at 115 MHz,
+the 130 MHz grade and the low-power build. A register-port reset that met the `reg_clk` edge of
+a CONFIG send could leave the held configuration word a mixture of the old word, the word in
+transfer and the reset value (depth 13 or 0, span 0, cap up to 62), and the core could load it
+when the reset's cleared request reached it a cycle before `register_active` fell. The core then
+kept that word until it loaded the reset value sent after the release, and a block taken in
+that window could be lost or stall the input for good. Release 1.0 keeps the fault; its RTL and
+bench are locked.
+
+- `eco/crossing.patch`, applied after the 1.1 patches, gives `register_port` a flop,
+  `config_load`, as the held word's only load enable. A register-port reset can only clear it,
+  so the word changes only at the edge that toggles the request. `config_receiver` loads a
+  request edge a cycle after it arrives, only if the synchronized request has held and
+  `register_active` is still 1, and acknowledges only what it loaded (*Kourou-RSD
+  specification*, Resets). A transfer takes one `reg_clk` cycle and one `clk` cycle more:
+  STATUS bit 1 reads 0 from the sixth `reg_clk` edge after the acknowledging edge (before: the
+  fourth or fifth). The held words of the counter read were read with the same question and are
+  not changed. A register-port reset can change `read_select` as the core captures on the
+  cleared read request, but the register port returns no value captured before the reset
+  ended, and `read_holding` has no reset and changes only at a request edge.
+- `tests/bench/config_reset_tb.sv`, run by `make config-reset-bench` on the 1.1 and low-power
+  RTL in `make ci` and in the checks of each build, forces that meeting. It fails on the 1.1 RTL
+  with the patch taken back (`make config-reset-bench-test`: both runs fail, the core holding
+  0x5F8D) and passes on the mended RTL.
+- The crossing entries of `config_word` (and of `read_select`) in each sign-off configuration
+  give the reasons that hold now; the 1.0 configuration's entry names the fault.
+- The 1.1 ECO is made again from the 1.0 final database with the new patch. `flow/eco_logic.tcl`
+  now hangs each new flop on the tree of its own clock port, since `config_load` is the ECO's
+  first `reg_clk` flop. The grade and the low-power build are built afresh from the mended
+  sources. The low-power placement then filled the channels between the frame buffers, and the
+  global route overflowed by 41 at their mouths; a channels stage before placement
+  (`flow/channels.tcl`, `PLACE_CHANNEL_DENSITY=0`, low-power build alone) keeps them free of
+  cells.
+
 ## RTL freeze
 
 The RTL in `rtl/` is frozen at commit 1204f3f, the last commit that changed it. Its whole
@@ -262,8 +298,8 @@ make ci
 ```
 
 This runs the model's tests, the four-state reset check in Icarus, the reset and CONFIG
-handshake bench, the directed bench of a register-port reset at a CONFIG send and the counter
-bank's unit bench with their failing cases, `signoff run --only
+handshake bench (also with the STATUS timing of release 1.4), the directed bench of a
+register-port reset at a CONFIG send and the counter bank's unit bench with their failing cases, `signoff run --only
 lock,design,bench,coverage,mutants` (the bench, its coverage of the RTL and the mutants), the
 same lock, design and bench items of the release 1.1 configuration on the patched copy, the
 failing case of the ECO's swept-cell list check, the flow through global placement with the
@@ -327,6 +363,7 @@ at exactly 7.692 ns, which fails (Open items).
 | Target | Check |
 | --- | --- |
 | `reset-bench`, `reset-bench-test` | each reset at its minimum length in each cycle of a CONFIG transfer, and an access in the first cycle after it ends (`tests/bench/`) |
+| `status-edge-bench`, `status-edge-bench-test` | STATUS bit 1 after a CONFIG write, read at the ports at the fifth and sixth `reg_clk` edge after the acknowledge (the reset and CONFIG handshake bench with `+status_edge=6`), on the 1.1 and low-power RTL; the failing case loads a request edge without the core's confirmation |
 | `config-reset-bench`, `config-reset-bench-test` | a register-port reset at the edge of a CONFIG send, with the held word forced to a mixture that fails the field check and `register_active` held a cycle late, on the 1.1 and low-power RTL; the failing case is the 1.1 RTL without the crossing's mend |
 | `unit-counters`, `unit-counters-test` | FAILED_BLOCKS and the other counters past 2^16 in a unit bench of `counter_bank` |
 
@@ -361,36 +398,25 @@ the release bars in a run of its own, since the command does not record in a rel
   75725bd, 67 minutes on a loaded machine, and 27 minutes on commit 1a7f387 beside the release
   build (aim 20).
 
-Three rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
+Two rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
 
-- `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 78 Chien lane value
+- `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 79 Chien lane value
   registers undecided when it compares the ECO's final netlist with the synthesis of the
   patched RTL. Their RTL is unchanged, but the flat synthesis of the patched RTL restructured
   their Galois-field logic, and the command's SAT budget decides no more. `make eco-prove`
-  stands in: it proves with ABC's &cec that each of the 91 registers that the ECO keeps on
-  random patterns (the 78 among them) has the same next state in the 1.0 and 1.1 syntheses.
+  stands in: it proves with ABC's &cec that each of the 89 registers that the ECO keeps on
+  random patterns (the 79 among them) has the same next state in the 1.0 and 1.1 syntheses.
   The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
   rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
   run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL. The row was
-  tried again with `signoff` 1.6d three times, the last in the release 1.3 build of 3aa1729,
-  and each run leaves the same 78 registers undecided.
+  tried again with `signoff` 1.6d in the release 1.4 ECO, which leaves 79 registers undecided
+  (78 in every earlier ECO build).
 - `grade-phase-sweep`, the grade's own key. The locked bench's registers run cannot run at
   exactly 7.692 ns: its phase sweep waits 40 `reg_clk` cycles for an edge in each of eight
   windows of an eighth of the `clk` period, and at 7.692 ns the two clocks' phases repeat every
   100 ns on a grid of 1.54 ns, so some windows stay empty. The grade's configuration runs it at
   7.70 ns, within the 1% of the period that sign-off allows, and `make grade-phase-sweep`
   keeps the exact-period run, which fails. The bench is locked, so it is not changed.
-- `grade-four-state-netlist`, the grade's own key. On the grade's final netlist the Icarus
-  four-state check sees `s_axis_tready` unknown from the first decoded block on, while the 1.0
-  and 1.1 netlists pass it. `make four-state-resolve` runs the same bench and simulates the
-  netlist again from the same inputs, deciding each unknown next state over every value of
-  the unknown inputs of its fan-in cone. On the grade it takes one register as known, a
-  syndrome register at 4,777.9 ns whose gates AND a value with its own complement, and then no
-  control output is unknown, every bit that Icarus knows agrees and the block leaves with every
-  byte as expected. The unknown is therefore pessimism of the gate models, shown for the
-  bench's stimulus. The Icarus check still fails and stays as a listed miss, so `make signoff`
-  ends in an error after every other check.
-
 These are known weaknesses of the checks as run:
 
 - The 1.0 and 1.1 Liberty models are written from a delay file that holds a non-unate arc (a
