@@ -18,35 +18,35 @@ kourou_rsd,wire_length_um,2.87721e+06
 kourou_rsd_130,bench_correction_latency,8
 kourou_rsd_130,bench_cycles_per_codeblock,2040
 kourou_rsd_130,bench_retries_per_codeblock,2
-kourou_rsd_130,cell_area_um2,853227
+kourou_rsd_130,cell_area_um2,854635
 kourou_rsd_130,core_area_um2,2.00095e+06
 kourou_rsd_130,die_area_um2,2.08927e+06
 kourou_rsd_130,excepted_endpoints,188
 kourou_rsd_130,exceptions,12
-kourou_rsd_130,hold_slack_ns,0.084798
+kourou_rsd_130,hold_slack_ns,0.083767
 kourou_rsd_130,max_delays_ns,7.692
 kourou_rsd_130,period_ns,7.692
-kourou_rsd_130,power_mw,36.6511
-kourou_rsd_130,setup_slack_ns,0.720458
-kourou_rsd_130,synth_cells,46574
-kourou_rsd_130,timed_endpoints,20639
-kourou_rsd_130,wire_length_um,2.87426e+06
+kourou_rsd_130,power_mw,36.2203
+kourou_rsd_130,setup_slack_ns,0.617154
+kourou_rsd_130,synth_cells,46740
+kourou_rsd_130,timed_endpoints,20635
+kourou_rsd_130,wire_length_um,2.88642e+06
 kourou_rsd_eco,bench_correction_latency,8
 kourou_rsd_eco,bench_cycles_per_codeblock,2040
 kourou_rsd_eco,bench_retries_per_codeblock,2
-kourou_rsd_eco,cell_area_um2,858378
+kourou_rsd_eco,cell_area_um2,858478
 kourou_rsd_eco,core_area_um2,2.00095e+06
 kourou_rsd_eco,die_area_um2,2.08927e+06
 kourou_rsd_eco,excepted_endpoints,188
 kourou_rsd_eco,exceptions,12
-kourou_rsd_eco,hold_slack_ns,0.088246
+kourou_rsd_eco,hold_slack_ns,0.086963
 kourou_rsd_eco,max_delays_ns,8.695
 kourou_rsd_eco,period_ns,8.695
-kourou_rsd_eco,power_mw,32.6442
-kourou_rsd_eco,setup_slack_ns,1.00243
-kourou_rsd_eco,synth_cells,46574
-kourou_rsd_eco,timed_endpoints,20625
-kourou_rsd_eco,wire_length_um,2.91002e+06
+kourou_rsd_eco,power_mw,32.643
+kourou_rsd_eco,setup_slack_ns,0.988785
+kourou_rsd_eco,synth_cells,46740
+kourou_rsd_eco,timed_endpoints,20635
+kourou_rsd_eco,wire_length_um,2.91004e+06
 kourou_rsd_lp,bench_correction_latency,8
 kourou_rsd_lp,bench_cycles_per_codeblock,2040
 kourou_rsd_lp,bench_retries_per_codeblock,2
