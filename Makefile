@@ -64,7 +64,7 @@ $(foreach variable,$(POWER_VARIABLES),$(eval export $(variable) ?=))
 stage_settings = $(strip $(foreach variable,$(filter $(1),$(POWER_VARIABLES)),$(if $($(variable)), $(variable)=$($(variable)))))
 
 # Non-unate arcs split by input edge in the timing models' delays
-# (flow/views.tcl), for the 130 MHz grade only. Only the views' stamp holds it,
+# (flow/views.tcl), for the 130 MHz grade and the low-power build. Only the views' stamp holds it,
 # as no other stage reads it.
 export MODEL_EDGE_ARCS ?=
 VIEW_SETTINGS = $(if $(MODEL_EDGE_ARCS), model_edge_arcs $(MODEL_EDGE_ARCS))
@@ -938,7 +938,8 @@ LP_PATCHES := $(sort $(wildcard lp/*.patch))
 LP_RTL_FILES = $(addprefix $(LP)/src/,$(RTL_FILES))
 LP_SETTINGS ?= PLACE_OPTIONS="-density 0.65 -pad_left 1 -pad_right 1 -routability_driven" CTS_CLUSTER_DIAMETER=80 \
   CTS_SPREAD_AIM=0.20 CTS_LEAF_SLEW=125 CTS_GATE_HANG=0.1 CTS_INPUT_SLACK=1.0 CTS_SETUP_MARGIN=0.35 \
-  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100 MEND=1 PLACE_CHANNEL_DENSITY=0
+  ROUTE_ADJUSTMENT="0.60 0.45 0.15" ROUTE_SETUP_MARGIN=0.3 ECO_RECOVER_POWER=100 MEND=1 PLACE_CHANNEL_DENSITY=0 \
+  MODEL_EDGE_ARCS=1
 LP_MAKE = $(MAKE) --no-print-directory FLOW=$(LP)/flow VIEWS_DIR=$(LP)/views RTL_FILES="$(LP_RTL_FILES)" \
   PIN_START=$(FLOORPLAN_DIR)/$(TOP).odb FLOORPLAN_CHECK_FLAGS="--outline $(FLOORPLAN_DIR)/$(TOP).odb" $(LP_SETTINGS)
 LP_OWN = OWN_SIGNOFF=build/signoff/lp_full OWN_OUT=$(LP)/checks
