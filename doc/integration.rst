@@ -129,7 +129,15 @@ comparison of the committed files with those of release 1.3:
   (1.974 ns); 50 of the 111 pins have an arc that moved by more than 20 ps. In the LEF only the
   antenna gate areas of 14 input pins differ (seven ``reg_wdata`` bits, six ``scan_in`` bits and
   ``scan_mode``).
-* Low-power build: @@LP@@
+* Low-power build: built afresh, with its placement kept out of the channels between the frame
+  buffers (*Kourou-RSD specification*, Low-power build) and its models written with non-unate
+  arcs by input edge, as the grade's. Every arc was measured again: at the slow corner the
+  largest stream input setup arc is 1.606 ns (1.3: 1.942 ns, on ``s_axis_tvalid``), the largest
+  stream clock-to-output arc 3.386 ns (4.059 ns, on ``s_axis_tready``), the largest ``reg_*``
+  input setup arc 1.619 ns (1.888 ns) and the largest reset recovery arc 3.157 ns (2.798 ns);
+  106 of the 111 pins have an arc that moved by more than 20 ps. In the LEF only the antenna
+  figures of 21 input pins differ, since the antenna repair put its diodes on other pins. The
+  SDC's ``-reference_pin`` of each budget names another register; the budgets are the same.
 
 130 MHz grade views
 -------------------
@@ -143,30 +151,29 @@ committed under ``views/130/``. ``make grade-finish`` builds its layout and GDS.
 
 What differs from the 1.0 views, by a comparison of the committed files:
 
-* LEF: only the antenna gate areas of 13 input pins (``reg_addr[4]``, seven ``reg_wdata``
-  bits, ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_en``, ``scan_in[0]`` and ``scan_mode``),
-  because another cell sits behind each. ``s_axis_tvalid`` and ``s_axis_tlast`` each reach
-  0.2132 um2 of gate on Metal3 (1.0: 0.1807 and 0.7254 um2). Pin shapes, layers, order and
-  obstructions are the same.
+* LEF: only the antenna gate areas of 15 input pins (``reg_addr[4]``, six ``reg_wdata`` bits,
+  ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_en`` and five ``scan_in`` bits), because another
+  cell sits behind each. ``s_axis_tvalid`` and ``s_axis_tlast`` each reach 0.2132 um2 of gate
+  on Metal3 (1.0: 0.1807 and 0.7254 um2). Pin shapes, layers, order and obstructions are the
+  same.
 * SDC: ``clk`` has a period of 7.692 ns and a setup uncertainty of 0.231 ns. The stream inputs
   and ``m_axis_tready`` have 3.077 ns, the stream outputs and ``s_axis_tready`` 3.462 ns, and
   ``rst_n``, ``reg_rst_n`` and the crossings between the clocks are bounded by 7.692 ns. The
   register port and ``shift`` are as in 1.0.
 * Liberty: every arc was measured again on the new layout. Taking each table's first entry, at
-  the slow corner the largest stream input setup arc is 1.851 ns (1.0: 1.875 ns, on
-  ``s_axis_tvalid``), the largest stream clock-to-output arc 2.812 ns (3.435 ns), the largest
-  ``reg_*`` input setup arc 1.363 ns (2.038 ns) and the largest reset recovery arc 1.974 ns
-  (2.262 ns). The register port outputs move by at most 0.09 ns and the stream input hold arcs
-  by at most 0.13 ns. 99 of the 111 pins have an arc that moved by more than 20 ps.
+  the slow corner the largest stream input setup arc is 1.966 ns (1.0: 1.875 ns, on
+  ``s_axis_tvalid``), the largest stream clock-to-output arc 2.944 ns (3.435 ns), the largest
+  ``reg_*`` input setup arc 1.444 ns (2.038 ns) and the largest reset recovery arc 2.447 ns
+  (2.262 ns).
 * Pin capacitance: each data input whose loads lie far from its pin has a buffer beside the pin
-  (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0056 pF and
-  ``s_axis_tlast`` 0.0061 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
-  is inside the block's setup arc, which is why ``s_axis_tvalid``'s arc is 0.28 ns longer than
-  on the grade's first build while its flat slack is 55 ps larger.
+  (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0057 pF and
+  ``s_axis_tlast`` 0.0076 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
+  is inside the block's setup arc.
 * Model accuracy: each non-unate arc of a cell inside the block (a mux select, an XOR input) is
   carried into the models with the delays of each input edge, where the 1.0 and 1.1 models take
-  one input edge's delay for both. Against flat timing of the routed block, every port that
-  ``make check-model`` compares is within 1 ps in the judged columns (1.0: within 2 ps).
+  one input edge's delay for both; the low-power build's models do the same from release 1.4
+  on. Against flat timing of the routed block, every port that ``make check-model`` compares
+  is within 1 ps in the judged columns (1.0: within 2 ps).
 
 The grade's clock insertion delays, measured by ``make grade-window`` on its layout with
 nominal extraction, are these (min, mean and max, ns):
@@ -180,26 +187,24 @@ nominal extraction, are these (min, mean and max, ns):
      - Slow, 1.08 V, 125 C
      - Fast, 1.32 V, −40 C
    * - ``clk``
-     - 4,494 register clock pins
-     - 1.738, 1.837, 1.951
-     - 0.772, 0.819, 0.880
+     - 4,495 register clock pins
+     - 1.737, 1.802, 1.914
+     - 0.766, 0.801, 0.857
    * - ``clk``
      - 5 SRAM clock pins
-     - 0.631, 0.697, 0.755
-     - 0.305, 0.332, 0.355
+     - 0.591, 0.645, 0.690
+     - 0.286, 0.303, 0.316
    * - ``reg_clk``
-     - 84 register clock pins
-     - 1.844, 1.852, 1.994
-     - 0.805, 0.810, 0.861
+     - 85 register clock pins
+     - 1.861, 1.869, 2.013
+     - 0.811, 0.817, 0.871
 
-Sign-off's timer puts the ``clk`` register mean at 1.893 ns (slow) and 0.795 ns (fast).
-
-Power scales with the clock. On the workload run the grade draws 36.7 mW (1.0: 32.5 mW), of
-which 11.2 mW is the clock tree (10.0 mW) and 5.3 mW the SRAMs (4.7 mW), so the supply current
-at 1.2 V is about 30.5 mA (27.1 mA). Its static IR drop is 0.040% (0.48 mV), against 0.036% for
-1.0, and stays far inside the 3% that your grid shares with it. These figures are those of the
-grade's third release build (*The 130 MHz grade: model arcs by input edge and the resolved
-netlist*), whose layout is that of the second, as in the README's targets table.
+Power scales with the clock. On the workload run the grade draws 36.22 mW (1.1: 32.64 mW), of
+which 10.83 mW is the clock tree (10.05 mW) and 5.26 mW the SRAMs (4.67 mW), so the supply
+current at 1.2 V is about 30.2 mA (27.2 mA). Its static IR drop is 0.046% (0.55 mV), against
+0.036% for 1.1, and stays far inside the 3% that your grid shares with it. These figures are
+those of the release 1.4 build (*Release 1.4: the configuration crossing's mend*), as in the
+README's targets table.
 
 
 Low-power build views
@@ -218,18 +223,19 @@ order, the supply straps and the keep-out. The block still needs no TopMetal2.
 
 What differs from the 1.1 views:
 
-* Power and supply current: 20.31 mW on the workload run at the typical corner (1.1:
-  32.64 mW), 16.9 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.45 mW and the
-  SRAMs 1.01 mW; 24.92 mW (20.8 mA) in the steady-state window (1.1: 39.62 mW). These are the
-  figures of the signed-off build (run record *Release 1.3: sign-off of the low-power build*).
-* Clock arcs in the models: the tree is built for the 0.35 ns spread limit (0.293 ns on the
+* Power and supply current: 20.13 mW on the workload run at the typical corner (1.1:
+  32.64 mW), 16.8 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.38 mW and the
+  SRAMs 1.01 mW; 24.68 mW (20.6 mA) in the steady-state window (1.1: 39.63 mW). These are the
+  figures of the release 1.4 build (run record *Release 1.4: the configuration crossing's
+  mend*).
+* Clock arcs in the models: the tree is built for the 0.35 ns spread limit (0.314 ns on the
   routed build), with clock gates on 13 more banks and some gates fed from earlier branches, so
   every clock-related arc of the models moves. ``make check-model`` finds every compared port
   within 4 ps of flat timing in the judged columns.
-* Pin antenna areas: ``scan_in[5]``'s input buffer is of size 8, so its antenna gate area in
-  the LEF is 0.7254 um2 on Metal2. Every other pin's antenna figures come from the same flow
-  and are written in ``views/lp/kourou_rsd.lef``.
-* Logic and area: 49,482 cells at synthesis (1.1: 46,574), 4,985 flops (4,577) and 48 clock
+* Pin antenna areas: the antenna repair of this layout puts diodes on other input pins than
+  the 1.1 layout's, and some input buffers have other sizes, so the pins' antenna figures
+  differ; they are written in ``views/lp/kourou_rsd.lef``.
+* Logic and area: 49,373 cells at synthesis (1.1: 46,740), 4,986 flops (4,579) and 48 clock
   gates (19), from the word registers of the stream units, their flush sequencers and the
   new gates.
 

@@ -455,3 +455,39 @@ run by hand on the same inputs as make would give them. The layout picture
      - 0
      - 0
      - 902,664
+   * - Release 1.4: the configuration crossing's mend, 1.1 ECO
+     - fc27ed9
+     - whole run (SIGNOFF OPEN, equiv ``tool:`` row) and release run
+     - +0.989
+     - 0.00
+     - +0.087
+     - 0
+     - 0
+     - 858,478
+   * - Release 1.4: the configuration crossing's mend, 130 MHz grade
+     - fc27ed9
+     - whole and release sign-off runs (SIGNOFF PASS)
+     - +0.617
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 854,635
+   * - Release 1.4: the configuration crossing's mend, first low-power build
+     - a7ae984
+     - route stage stopped on a global route overflow of 41 (Metal4 21, Metal2 12)
+     - not read
+     - not read
+     - not read
+     - 41
+     - not routed
+     - not read
+   * - Release 1.4: the configuration crossing's mend, low-power build with the channels stage
+     - f3a9f0e, views 9559083
+     - whole and release sign-off runs (SIGNOFF PASS)
+     - +0.808
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 899,164

@@ -50,16 +50,16 @@ kourou_rsd_eco,wire_length_um,2.91004e+06
 kourou_rsd_lp,bench_correction_latency,8
 kourou_rsd_lp,bench_cycles_per_codeblock,2040
 kourou_rsd_lp,bench_retries_per_codeblock,2
-kourou_rsd_lp,cell_area_um2,902664
+kourou_rsd_lp,cell_area_um2,899164
 kourou_rsd_lp,core_area_um2,2.00095e+06
 kourou_rsd_lp,die_area_um2,2.08927e+06
 kourou_rsd_lp,excepted_endpoints,188
 kourou_rsd_lp,exceptions,12
-kourou_rsd_lp,hold_slack_ns,0.082497
+kourou_rsd_lp,hold_slack_ns,0.079918
 kourou_rsd_lp,max_delays_ns,8.695
 kourou_rsd_lp,period_ns,8.695
-kourou_rsd_lp,power_mw,20.3052
-kourou_rsd_lp,setup_slack_ns,0.438868
-kourou_rsd_lp,synth_cells,49482
-kourou_rsd_lp,timed_endpoints,22304
-kourou_rsd_lp,wire_length_um,3.07686e+06
+kourou_rsd_lp,power_mw,20.1251
+kourou_rsd_lp,setup_slack_ns,0.807677
+kourou_rsd_lp,synth_cells,49373
+kourou_rsd_lp,timed_endpoints,22326
+kourou_rsd_lp,wire_length_um,2.99986e+06

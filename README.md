@@ -18,47 +18,50 @@ its sinks (run record *Clock tree designed from its sinks*). Release 1.1 adds th
 counter by a functional ECO on that layout; its sign-off is open on one item (see Release 1.1).
 Release 1.2 adds a 130 MHz grade of the 1.1 block, built afresh for a 7.692 ns `clk` in the same
 outline and pins (see Release 1.2). Release 1.3 adds a low-power build of the 1.1 block at
-115 MHz, which draws 20.31 mW on the workload against 1.1's 32.64 mW and passes its whole and
-release runs (see Release 1.3).
+115 MHz, which draws about 20 mW on the workload against 1.1's 32.6 mW (see Release 1.3).
+Release 1.4 mends the configuration crossing, so that a register-port reset can no longer leave
+the core with a configuration word that was never sent, and makes the three builds handed off
+again with the mend: the 1.1 ECO, the grade and the low-power build (see Release 1.4).
 
 ## Targets and results
 
-The measured figures are those of the release runs, each from a clean checkout: 1.0 from commit
-65cc088 (*Release 1.0*), 1.1 from commit a6e83c6 (*Release 1.1: the FAILED_BLOCKS
-ECO*), the 130 MHz grade from commit 14aea7a (*The 130 MHz grade: model arcs by input edge
-and the resolved netlist*), and the low-power build from commit 3aa1729 with its views of
-1a7f387 (*Release 1.3: sign-off of the low-power build*). The grade's period, stream budgets, spread
-limit and lead window are its own, and the rest of its column is held to the same
-specification.
+The measured figures of 1.0 are those of its release run from a clean checkout of commit 65cc088
+(*Release 1.0*). The other three columns are the builds handed off from release 1.4 on, each
+with the configuration crossing's mend: the 1.1 ECO, the 130 MHz grade and the low-power build,
+built in one working tree from the commits that *Release 1.4: the configuration crossing's
+mend* names, the last of them 9559083. The figures of their first releases (1.1, 1.2 and
+1.3) are in their run records. The grade's period, stream budgets, spread limit and lead window
+are its own, and the rest of its column is held to the same specification.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2, 130 MHz grade | Release 1.3, low-power | Check |
+| Target | Specification | Release 1.0 | 1.1 at 115 MHz (release 1.4 ECO) | 130 MHz grade (release 1.4 build) | Low-power (release 1.4 build) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | 2,040 (registers at 7.70 ns) | 2,040 | bench `test=workload` |
 | codeword retries per codeblock | at least 2 | 2 | 2 | 2 | 2 | bench `test=workload` |
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | 8 | 8 | bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,574 at synthesis | 46,574 at synthesis (at most 64,000) | 49,482 at synthesis (from the word registers, flush sequencers and gates) | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.002 ns (`func`, slow, the new counter) | +0.720 ns (`func`, slow, `s_axis_tvalid`) | +0.439 ns (`func`, slow, a Chien lane flag) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.085 ns (fast) | +0.082 ns (fast, `shift`) | slack |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,740 at synthesis | 46,740 at synthesis | 49,373 at synthesis (from the word registers, flush sequencers and gates) | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +0.989 ns (`func`, slow, the FAILED_BLOCKS counter) | +0.617 ns (`func`, slow, `s_axis_tvalid`) | +0.808 ns (`func`, slow, `s_axis_tvalid`) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.087 ns (fast) | +0.084 ns (fast) | +0.080 ns (fast) | slack |
 | slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | no pin over | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 125 ps | 132 ps | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.217 ns (0.241 ns) | 0.213 ns (0.227 ns); at most 0.30 ns | 0.293 ns (0.309 ns by sign-off's skew) | `make clock-tree` |
-| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.08 to 1.21 ns, inside 0.828 to 4.030 ns derived on its layout | 1.06 to 1.19 ns, inside 0.865 to 3.936 ns derived on its layout | `make clock-tree` |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 86 ps | 132 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.218 ns (0.242 ns) | 0.177 ns (0.198 ns); at most 0.30 ns | 0.314 ns (0.331 ns by sign-off's skew) | `make clock-tree` |
+| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.11 to 1.21 ns, inside 0.793 to 3.961 ns derived on its layout | 1.06 to 1.17 ns, inside 0.883 to 3.921 ns derived on its layout | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.040% (0.48 mV) | 0.036% (0.44 mV) | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.146 of the limit (Metal1) | 0.099 of the limit (Metal1) | `make current-density` |
-| power on the workload run | reported | 32.5 mW | 32.6 mW | 36.7 mW (clock tree 11.2 mW) | 20.31 mW (clock tree 6.45 mW, SRAMs 1.01 mW), goal 28.0 mW; 24.92 mW in steady state (1.1: 39.62 mW) | power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.3% at the floorplan (reported against 54%), 63.7% final (at most 70%) | 56.8% at the floorplan, 66.4% final | `make utilization` |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.046% (0.55 mV) | 0.030% (0.35 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.135 of the limit (Metal1) | 0.117 of the limit (Metal1) | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.64 mW; 39.63 mW in steady state | 36.22 mW (clock tree 10.83 mW) | 20.13 mW (clock tree 6.38 mW, SRAMs 1.01 mW), goal 28.0 mW; 24.68 mW in steady state (1.1: 39.63 mW) | power |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.4% at the floorplan (reported against 54%), 63.8% final (at most 70%) | 56.7% at the floorplan, 66.2% final | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | the same die, pins and straps | the same die, pins and straps (frozen passes) | goals, placement |
 | RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | 99.2% of lines, 97.8% of branches | coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%; 93.3% and 95.0% in the changed modules (working tree) | 96.7% and 90.0% | 93.3% and 90.0%; focused draw 90% and 95%, survivors shown equivalent | mutants, `make eco-mutants` |
-| final netlist against the synthesis | equal | proved | 78 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | proved | equiv |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 106 of 15,006 points by 20,000 random cycles | proved, 107 of 15,006 points by 20,000 random cycles | proved, 117 of 16,124 points by 20,000 random cycles | rtl |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0% with the STATUS timing check, which catches the whole run's survivor of the new confirmation term (93.3% without it) | 96.7% and 90.0% with the STATUS timing check (93.3% without it), as on 1.1 | 93.3% and 90.0%, the survivors of release 1.3 | mutants |
+| final netlist against the synthesis | equal | proved | 79 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | proved | equiv |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 114 of 15,012 points by 20,000 random cycles | proved, 112 of 15,012 points by 20,000 random cycles | proved, 113 of 16,130 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps | within 1 ps (model arcs by input edge) | within 4 ps | `make check-model` |
-| control outputs known after reset | none unknown | none unknown | none unknown (run after the release run) | none unknown on the RTL; on the final netlist `s_axis_tready` is unknown in Icarus after the first block (pending), and none is unknown once the gates' reconvergent unknowns are resolved | none unknown on the RTL and on the final netlist, in Icarus and resolved | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
-| ECO: cells moved, cells added | none; at most 746 | | 0; 515 (295 removed, 0 resized, 1,310 nets rerouted) |  |  | frozen, goals |
-| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 573 + 7 x 572 | 573 + 7 x 572 | 8 x 623, shift passes | `final-floorplan`, `scan-shift` |
-| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 12.8 minutes |  |  | `make eco` |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 3 ps | within 1 ps (model arcs by input edge) | within 4 ps (model arcs by input edge) | `make check-model` |
+| control outputs known after reset | none unknown | none unknown | none unknown, on the RTL and the final netlist | none unknown, on the RTL and the final netlist, in Icarus and resolved | none unknown on the RTL and on the final netlist, in Icarus and resolved | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
+| register-port reset at a CONFIG send | the core holds no word that was not sent (*Kourou-RSD interface*, Requests that meet) | not met (the fault that release 1.4 mends) | met: the directed bench passes, and fails without the mend | met (same sources as 1.1) | met: the directed bench passes on its RTL | `make config-reset-bench` |
+| ECO: cells moved, cells added | none; at most 746 | | 0; 588 (359 removed, 0 resized, 1,073 nets rerouted) |  |  | frozen, goals |
+| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 574, 5 x 573, 572, 568 | 3 x 573 + 5 x 572 | 2 x 624 + 6 x 623, shift passes | `final-floorplan`, `scan-shift` |
+| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 20.9 minutes, beside two layout builds |  |  | `make eco` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
 the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0,
@@ -272,7 +275,35 @@ bench are locked.
   sources. The low-power placement then filled the channels between the frame buffers, and the
   global route overflowed by 41 at their mouths; a channels stage before placement
   (`flow/channels.tcl`, `PLACE_CHANNEL_DENSITY=0`, low-power build alone) keeps them free of
-  cells.
+  cells. Its model check then found one port 21 ps more pessimistic than flat timing, so its
+  models now carry non-unate arcs by input edge (`MODEL_EDGE_ARCS=1`), as the grade's do.
+- The reset and CONFIG handshake bench checks the core's confirmation cycle at the ports: with
+  `+status_edge=6`, which the 1.1, grade and low-power configurations give it, STATUS bit 1
+  must read 1 at the fifth `reg_clk` edge after a CONFIG write's acknowledge and 0 at the sixth.
+
+The build started from an empty build folder and was made in one working tree of `main`; the
+run record *Release 1.4: the configuration crossing's mend* names the commit of each step. The
+1.0 final database came out byte for byte that of every earlier release, and its views equal
+`views/`.
+
+- The 1.1 ECO adds 588 cells and removes 359, moves and resizes none, and reroutes 1,073 nets.
+  Its whole run gave SIGNOFF OPEN, 30 passed, with equiv open on its `tool:` row (79
+  registers undecided, all proved by `make eco-prove`), and `make eco-release` SIGNOFF FAIL on
+  equiv alone, 31 passed. Every own check passed with its failing case.
+- The grade's whole run gave SIGNOFF PASS (31 checks) and `make grade-release` SIGNOFF PASS (32
+  checks). Every own check passed, now also the Icarus four-state check of its final netlist,
+  whose pending row is gone.
+- The low-power build's whole run gave SIGNOFF PASS (31 checks), equiv and rtl outright, and
+  `make lp-release` SIGNOFF PASS (32 checks, record 18 of 18).
+- The 1.0 whole run gave SIGNOFF PASS, 31 checks, with its record check passing.
+- The mutants of the 1.1 and grade whole runs left one new survivor, the core's confirmation
+  term inverted. The reset and CONFIG handshake bench now checks the confirmation's cycle at
+  the ports (`+status_edge=6`), and the bench, gate-level, coverage and mutant checks of both
+  configurations, run again, catch it: 96.7% and 90.0%, with the three survivors of every
+  earlier release.
+- CI passed on f3a9f0e in 4,051 s on a machine shared with two layout builds and four sign-off
+  runs, and on 3391852 in 3,066 s beside the low-power build and three sign-off runs. The
+  commits after 3391852 change the low-power views' settings, documents and records.
 
 ## RTL freeze
 
@@ -314,9 +345,10 @@ testbench alone runs with `scripts/run_bench.sh`.
 `make place` builds the placed database in `build/flow/place/`, `make layout` the routed
 database and GDS in `build/flow/final/`, and `make views` the hand-off views in
 `build/views/`. Each stage is redone only when the content of its inputs changes. The stages
-are synthesis, floorplan, scan flop replacement, power grid, placement, scan stitching, clock
-tree, routing, an ECO on the routed database against extracted parasitics, in the low-power
-build a mend stage against a second extraction, and the final database and GDS.
+are synthesis, floorplan, scan flop replacement, power grid, in the low-power build a channels
+stage that keeps the channels between the frame buffers free of cells, placement, scan
+stitching, clock tree, routing, an ECO on the routed database against extracted parasitics, in
+the low-power build a mend stage against a second extraction, and the final database and GDS.
 
 `make signoff` runs the whole sign-off and the project's own checks of the layout, each with
 its case on which it must fail:
@@ -395,8 +427,16 @@ the release bars in a run of its own, since the command does not record in a rel
 ## Open items and known weaknesses
 
 - `make ci` also builds the low-power build through placement; it took 27 minutes on commit
-  75725bd, 67 minutes on a loaded machine, and 27 minutes on commit 1a7f387 beside the release
-  build (aim 20).
+  75725bd, 67 minutes on a loaded machine, 27 minutes on commit 1a7f387 beside the release
+  build, and 68 and 51 minutes on f3a9f0e and 3391852 beside the release 1.4 builds and
+  sign-off runs (aim 20).
+- The register port's half of the release 1.4 mend, that the held word changes only at the
+  edge that toggles the request, rests on its enable being a flop that the reset can only
+  clear. A zero-delay simulation cannot show it failing, so no test covers it; the directed
+  bench covers the core's half.
+- The whole and release runs of the release 1.4 ECO and grade ran before their configurations
+  gave the reset bench `+status_edge=6`; their bench, gate-level, coverage and mutant checks
+  were run again with it (run record *Release 1.4: the configuration crossing's mend*).
 
 Two rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
 
