@@ -295,5 +295,5 @@ Open
 * Repeated code: the directed bench repeats the port list and the design instance of the other
   benches, as they repeat each other, and the reset bench's STATUS timing check repeats its
   probe for the fifth and the sixth edge. Both stay as the runs above used them.
-* CI ran on f3a9f0e in 4,051 s and on 3391852 in 3,066 s, beside the builds and sign-off runs
-  (aim 20 minutes).
+* CI passed on f3a9f0e in 4,051 s and on 3391852 in 3,066 s, beside the builds and sign-off
+  runs, and on a3c81c9 in 2,817 s with nothing else running (aim 20 minutes).

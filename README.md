@@ -302,8 +302,8 @@ run record *Release 1.4: the configuration crossing's mend* names the commit of 
   configurations, run again, catch it: 96.7% and 90.0%, with the three survivors of every
   earlier release.
 - CI passed on f3a9f0e in 4,051 s on a machine shared with two layout builds and four sign-off
-  runs, and on 3391852 in 3,066 s beside the low-power build and three sign-off runs. The
-  commits after 3391852 change the low-power views' settings, documents and records.
+  runs, on 3391852 in 3,066 s beside the low-power build and three sign-off runs, and on
+  a3c81c9 in 2,817 s with nothing else running.
 
 ## RTL freeze
 
@@ -428,8 +428,9 @@ the release bars in a run of its own, since the command does not record in a rel
 
 - `make ci` also builds the low-power build through placement; it took 27 minutes on commit
   75725bd, 67 minutes on a loaded machine, 27 minutes on commit 1a7f387 beside the release
-  build, and 68 and 51 minutes on f3a9f0e and 3391852 beside the release 1.4 builds and
-  sign-off runs (aim 20).
+  build, 68 and 51 minutes on f3a9f0e and 3391852 beside the release 1.4 builds and sign-off
+  runs, and 47 minutes on a3c81c9 alone (aim 20). Release 1.4 added six bench builds to it (the
+  directed bench and the STATUS timing, each on two RTL copies and a failing case).
 - The register port's half of the release 1.4 mend, that the held word changes only at the
   edge that toggles the request, rests on its enable being a flop that the reset can only
   clear. A zero-delay simulation cannot show it failing, so no test covers it; the directed
