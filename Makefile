@@ -332,6 +332,38 @@ config-reset-bench-test: eco-sources
 	  { echo "config-reset-bench-test: FAIL the bench did not report: $$line"; exit 1; }; done < $(CONFIG_RESET_BAD)/expected.txt
 	@echo "config-reset-bench-test: PASS"
 
+# Core reset as the register port returns a counter read, and its failing case
+# The same directed bench takes a counter read across a core reset asserted
+# just before a clk edge, with the acknowledge cleared before the synchronized
+# request and register_active by force. The failing case is each build's RTL
+# with the counter read's mend taken back; the low-power RTL differs from 1.1
+# in the holding register's clock gate.
+.PHONY: counter-read-bench-test counter-read-bench-test-eco counter-read-bench-test-lp
+COUNTER_READ_BAD := tests/cases/counter_read_unmended
+COUNTER_READ_OUT ?= build/counter_read
+counter-read-bench-test: counter-read-bench-test-eco counter-read-bench-test-lp
+
+counter-read-bench-test-eco: eco-sources
+	@$(call counter_read_test,eco,$(ECO_RTL_FILES))
+
+counter-read-bench-test-lp: lp-sources
+	@$(call counter_read_test,lp,$(LP_RTL_FILES))
+
+# $(1): the build, $(2): its RTL files
+define counter_read_test
+rm -rf $(COUNTER_READ_OUT)/$(1)/logs; mkdir -p $(COUNTER_READ_OUT)/$(1); \
+echo "counter-read-bench-test: the $(1) RTL without the counter read's mend must fail the bench"; \
+if BENCH_TOP=config_reset_tb BENCH_OUT=$(COUNTER_READ_OUT)/$(1) RTL_FILES="$(2)" scripts/run_bench.sh \
+  --revert eco/counter_read.patch > $(COUNTER_READ_OUT)/$(1)/run.log 2>&1; then \
+  echo "counter-read-bench-test: FAIL the unmended $(1) RTL passed"; exit 1; fi; \
+grep -q "0 passed, 2 failed" $(COUNTER_READ_OUT)/$(1)/run.log || \
+  { echo "counter-read-bench-test: FAIL not every run of the $(1) RTL failed"; exit 1; }; \
+while read -r line; do grep -qF "$$line" $(COUNTER_READ_OUT)/$(1)/logs/*.log || \
+  { echo "counter-read-bench-test: FAIL the bench did not report on the $(1) RTL: $$line"; exit 1; }; \
+done < $(COUNTER_READ_BAD)/expected.txt; \
+echo "counter-read-bench-test: PASS on the $(1) RTL"
+endef
+
 # STATUS bit 1 timing of the reset and CONFIG handshake bench, and its failing case
 # The 1.1 sources and the low-power build's run the bench with +status_edge=6,
 # as their sign-off configurations do. The failing case loads a request edge
@@ -396,7 +428,7 @@ unit-counters-test: eco-sources
 	  { echo "unit-counters-test: FAIL not every seed failed"; exit 1; }
 	@echo "unit-counters-test: PASS"
 
-ci: model-test four-state reset-bench reset-bench-test config-reset-bench config-reset-bench-test status-edge-bench status-edge-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
+ci: model-test four-state reset-bench reset-bench-test config-reset-bench config-reset-bench-test counter-read-bench-test status-edge-bench status-edge-bench-test unit-counters unit-counters-test function eco-function eco-except-test \
   ci-flow early grade-function grade-ci-flow stream-bench stream-bench-test power-breakdown-test \
   lp-function lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test lp-ci-flow
 
@@ -640,8 +672,8 @@ release: views
 # scenario files with a fresh generation.
 ECO := build/eco
 # The 1.1 patches come first, then the configuration crossing's mend, which
-# changes lines that eco/rtl.patch also touches.
-ECO_PATCHES := eco/model.patch eco/rtl.patch eco/tb.patch eco/crossing.patch
+# changes lines that eco/rtl.patch also touches, then the counter read's mend.
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/tb.patch eco/crossing.patch eco/counter_read.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*/*.py))
 
 .PHONY: eco-sources eco-model-test
@@ -784,7 +816,7 @@ eco-four-state: eco-sources
 
 .PHONY: eco-checks eco-signoff eco-release
 eco-checks: eco-views eco-except-check eco-except-test eco-picture eco-prove-test eco-prove eco-four-state \
-  config-reset-bench-eco config-reset-bench-test
+  config-reset-bench-eco config-reset-bench-test counter-read-bench-test-eco
 	$(MAKE) final-floorplan scan-shift scan-shift-test clock-tree utilization check-model check-model-test lef-antenna-test \
 	  four-state-netlist four-state-netlist-test $(ECO_OWN) FOUR_STATE_NETLIST_DESIGN=eco/design.json
 
@@ -980,6 +1012,7 @@ lp-ci-flow: lp-check-floorplan lp-early
 LP_LEAD = CLOCK_TREE_FLAGS="--lead-window $(LP)/checks/sram_window/sram_window.txt"
 .PHONY: lp-ci-flow lp-checks lp-signoff lp-window lp-steady lp-breakdown lp-release
 lp-checks: lp-sources floorplan lp-gate-proofs lp-gate-proofs-test stream-flush-bench stream-flush-bench-test config-reset-bench-lp
+	$(MAKE) counter-read-bench-test-lp COUNTER_READ_OUT=$(LP)/checks/counter_read
 	$(MAKE) stream-bench STREAM_BENCH_RTL="$(LP_RTL_FILES)" STREAM_BENCH_OUT=$(LP)/checks/stream_bench
 	$(LP_MAKE) views check-chains final-floorplan scan-shift scan-shift-test clock-tree-test \
 	  utilization fanout-registers lef-antenna-test check-model check-model-test four-state-netlist-test \

@@ -81,7 +81,7 @@ reason = "the counter select is held from before the read request toggles until 
 [[crossing]]
 scheme = "qualified"
 from = ["counters.read_holding[*]_reg"]
-reason = "the counter value is held in clk from before the acknowledge toggles until the next request, and reg_rdata loads it only on the synchronized acknowledge"
+reason = "outside a core reset, the counter value is held in clk from before the acknowledge toggles until the next request, and reg_rdata loads it only on the synchronized acknowledge; a core reset asserted as the register port returns a read can clear the acknowledge before the synchronized request and register_active, so that the holding register loads the counters that the reset is clearing while reg_rdata takes it, a fault of the 1.0 RTL that the other builds mend"
 
 [power]
 workload = "test=workload"

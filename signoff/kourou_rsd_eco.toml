@@ -76,12 +76,12 @@ reason = "the configuration word is loaded in reg_clk only at the edge that togg
 [[crossing]]
 scheme = "qualified"
 from = ["counters.read_select[*]_reg"]
-reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads only on the synchronized request; a register-port reset can change the select as the core captures on the cleared request, but the register port returns no value that the core captured before the reset ended"
+reason = "the counter select is held from before the read request toggles until it is acknowledged, and the holding register loads it only at the clk edge after a synchronized request edge; a register-port reset can change the select as the core captures on the cleared request, but the register port returns no value that the core captured before the reset ended"
 
 [[crossing]]
 scheme = "qualified"
 from = ["counters.read_holding[*]_reg"]
-reason = "the counter value is held in clk from before the acknowledge toggles until the next request, and reg_rdata loads it only on the synchronized acknowledge"
+reason = "the counter value is loaded in clk only at the edge that toggles the acknowledge, by an enable that is a flop which a core reset can only clear, and is held until the next request, a core reset's assertion included; reg_rdata loads it only after the synchronized acknowledge has matched the request and the core is still seen out of reset a cycle later"
 
 [power]
 workload = "test=workload"

@@ -10,6 +10,15 @@
 // at every clk edge that the core holds a word that the register port sent and that passes the
 // field check, and that the core ends with the reset value.
 //
+// The bench then takes the counter read across a core reset. It closes three short blocks, so
+// that BLOCKS is 3, and reads BLOCKS with the read request toggling to 1. When the register port
+// enters its return state it asserts rst_n 20 ps before the next clk edge, which comes before the
+// reg_clk edge that returns the read. In silicon the reset can clear the acknowledge before the
+// synchronized request and register_active, which nothing in the reset tree prevents; the bench
+// gives that order by force, holding both at 1 until 20 ps after the clk edge. It checks that the
+// read returns the value that the core captured, and that a read after the core's reset returns
+// 0. It also times counter reads over drifting phases of the two clocks.
+//
 // Unlike the benches of the sign-off configurations, this one reaches inside dut, by the names of
 // the RTL, so it runs on RTL alone (make config-reset-bench).
 module config_reset_tb;
@@ -18,6 +27,7 @@ module config_reset_tb;
 
   localparam logic [7:0] ADDRESS_CONFIG = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_BLOCKS = 8'h10;
   localparam logic [15:0] CONFIG_RESET = 16'h4818;
   // the words of the case: a word sent before, the old word held by the core, the word in transfer
   localparam logic [15:0] CONFIG_BEFORE = 16'h4413;
@@ -27,6 +37,10 @@ module config_reset_tb;
   localparam real RESET_MINIMUM = 80.0;
   localparam int REG_TIMEOUT = 2000;
   localparam int STATUS_POLLS = 100;
+  localparam int SHORT_BLOCKS = 3;
+  localparam int SHORT_BYTES = 10;
+  localparam int BLOCK_POLLS = 200;
+  localparam logic [1:0] BUS_CHECK = 2'd3;
 
   logic        clk;
   logic        rst_n;
@@ -199,6 +213,43 @@ module config_reset_tb;
     end
   endtask
 
+  // one block of a given length, TLAST on its last byte
+  task automatic send_block(input int bytes);
+    for (int b = 0; b < bytes; b++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = 8'(b + 1);
+      s_axis_tlast = (b == bytes - 1);
+      while (!s_axis_tready)
+        @(negedge clk);
+      @(posedge clk);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+  endtask
+
+  // the reg_clk edge, counted from the first that samples reg_req high, after which reg_ack is high
+  task automatic timed_read(input logic [7:0] address, input real delay, output int edges,
+                            output logic [31:0] value);
+    @(negedge reg_clk);
+    #(delay);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = address;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      #0.001;
+    end while (!reg_ack && edges < REG_TIMEOUT);
+    if (!reg_ack)
+      fail($sformatf("no reg_ack for address %h within %0d cycles", address, REG_TIMEOUT));
+    value = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+  endtask
+
   // watchdog
   initial begin
     #(200000.0);
@@ -344,6 +395,100 @@ module config_reset_tb;
       fail($sformatf("the core holds %h after the reset value was loaded, expected %h", core_word, CONFIG_RESET));
     if (!held_old_or_new)
       fail("the core's word was not checked during the reset");
+
+    // three short blocks, so that BLOCKS is 3
+    repeat (SHORT_BLOCKS)
+      send_block(SHORT_BYTES);
+    begin
+      logic [31:0] count;
+      int polls;
+      polls = 0;
+      do begin
+        reg_transfer(1'b0, ADDRESS_BLOCKS, 32'd0, count);
+        polls++;
+      end while (count != SHORT_BLOCKS && polls < BLOCK_POLLS);
+      if (count != SHORT_BLOCKS) begin
+        fail($sformatf("bench: BLOCKS reads %0d after %0d reads, not %0d", count, polls, SHORT_BLOCKS));
+        finish_run();
+      end
+    end
+
+    // time counter reads over drifting phases of the two clocks
+    begin
+      int first;
+      int last;
+      first = 1000;
+      last = 0;
+      for (int r = 0; r < 24; r++) begin
+        int edges;
+        logic [31:0] count;
+        timed_read(ADDRESS_BLOCKS, real'(r) * 0.83, edges, count);
+        if (count != SHORT_BLOCKS)
+          fail($sformatf("a read of BLOCKS returned %0d, not %0d", count, SHORT_BLOCKS));
+        if (edges < first)
+          first = edges;
+        if (edges > last)
+          last = edges;
+      end
+      $display("%s config_reset: a counter read raises reg_ack at reg_clk edge %0d to %0d, counted from the first that samples reg_req",
+               stamp(), first, last);
+    end
+
+    // leave the read request at 0, so that the read of the case toggles it to 1
+    if (dut.registers.read_request !== 1'b0) begin
+      logic [31:0] count;
+      reg_transfer(1'b0, ADDRESS_BLOCKS, 32'd0, count);
+    end
+    if (dut.registers.read_request !== 1'b0)
+      fail("bench: the read request is not 0 before the counter read case");
+
+    // read BLOCKS, and assert rst_n 20 ps before the first clk edge after the register port enters
+    // its return state, with the acknowledge cleared before the synchronized request and
+    // register_active
+    begin
+      logic [31:0] value;
+      logic [31:0] captured;
+      fork
+        reg_transfer(1'b0, ADDRESS_BLOCKS, 32'd0, value);
+        begin
+          wait (dut.registers.bus_state == BUS_CHECK);
+          captured = dut.counters.read_holding;
+          if (dut.registers.read_request !== 1'b1)
+            fail("bench: the read request of the case is not 1");
+          if (dut.counters.read_acknowledge !== 1'b1)
+            fail("bench: the core has not acknowledged the read of the case");
+          @(negedge clk);
+          #(clk_period / 2.0 - 0.020);
+          force dut.counters.request_sync = 1'b1;
+          force dut.register_active = 1'b1;
+          rst_n = 1'b0;
+          $display("%s config_reset: rst_n asserted 20 ps before a clk edge, the register port returning a read of %0d",
+                   stamp(), captured);
+          @(posedge clk);
+          #0.020;
+          release dut.counters.request_sync;
+          release dut.register_active;
+          @(posedge reg_clk);
+          #0.001;
+          if (!reg_ack)
+            fail("bench: reg_ack is not high after the first reg_clk edge after the assertion");
+        end
+      join
+      if (captured != SHORT_BLOCKS)
+        fail($sformatf("bench: the core captured %0d for the read of the case, not %0d", captured, SHORT_BLOCKS));
+      if (value != captured)
+        fail($sformatf("the counter read returned %08h across the core reset, not the captured %08h", value,
+                       captured));
+    end
+    #(RESET_MINIMUM);
+    rst_n = 1'b1;
+    wait_loaded("after the core reset");
+    begin
+      logic [31:0] count;
+      reg_transfer(1'b0, ADDRESS_BLOCKS, 32'd0, count);
+      if (count != 0)
+        fail($sformatf("BLOCKS reads %0d after the core reset, not 0", count));
+    end
     finish_run();
   end
 endmodule
