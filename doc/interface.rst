@@ -9,11 +9,13 @@ on one address or resource, the outcome is given under Requests that meet. The d
 the effects of each reset and the clocking are given in *Kourou-RSD specification*.
 
 This document describes the function of release 1.1 with the configuration crossing of
-release 1.4, which every build handed off from release 1.4 on has: release 1.1 at 115 MHz, the
-130 MHz grade and the low-power build. Release 1.1 adds one register, FAILED_BLOCKS at 0x2C,
-read through the same counter crossing as the other counters. Release 1.4 loads the
-configuration word a cycle later at each end of its crossing, so that a register-port reset
-cannot leave the core with a word that was never sent (Configuration transfer). Ports, other
+release 1.4 and the counter read of release 1.5, which every build handed off from release 1.5
+on has: release 1.1 at 115 MHz, the 130 MHz grade and the low-power build. Release 1.1 adds one
+register, FAILED_BLOCKS at 0x2C, read through the same counter crossing as the other counters.
+Release 1.4 loads the configuration word a cycle later at each end of its crossing, so that a
+register-port reset cannot leave the core with a word that was never sent (Configuration
+transfer). Release 1.5 loads the counter read's holding register a cycle later, so that a core
+reset cannot change it while the register port returns it (Requests that meet). Ports, other
 addresses and stream behaviour are those of release 1.0, in which 0x2C is an unused address
 that reads 0 and is acknowledged as a local access.
 
@@ -262,8 +264,9 @@ at one every second cycle.
 
 Counters and LANE_LATENCY are core state. A read of them crosses to the core by a
 request/acknowledge toggle pair with a holding register. With the core out of reset,
-``reg_ack`` is high in the cycle after the sixth or seventh edge that samples ``reg_req`` high,
-depending on the phase of the two clocks. While the core is in reset, as seen through the
+``reg_ack`` is high in the cycle after the seventh edge that samples ``reg_req`` high, at any
+phase of the two clocks, with ``clk`` at 115 or 130 MHz (before release 1.5, the sixth or
+seventh, depending on the phase). While the core is in reset, as seen through the
 register port's synchronizer, such a read is held with ``reg_ack`` low, and it completes once
 the core is out of reset.
 
@@ -462,7 +465,10 @@ Requests that meet
      - A read that the core captured before the assertion can still complete with its captured
        value, with ``reg_ack`` at one of the first two ``reg_clk`` edges after the assertion.
        Any other read is held and sent again after the core leaves reset, and returns the value
-       after the reset. No stale acknowledge arrives.
+       after the reset. No stale acknowledge arrives. The holding register keeps the captured
+       value also when the reset asserts just before a ``clk`` edge as the register port takes
+       it. Before release 1.5 such a reset can make the read return a mixture of the captured
+       value, the counter and 0, a value that no counter held.
    * - Core reset while a configuration transfer is crossing
      - The core loses its configuration. The register port sends CONFIG again after the core
        leaves reset, and STATUS bit 1 stays 1 until it is loaded.

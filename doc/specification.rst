@@ -575,8 +575,16 @@ taken for a new one. The register port loads that word only at the edge that tog
 request, from a load enable held in a flop of its own, which its reset can only clear. A reset
 asserted at any other time leaves the word as it is, and one that meets that edge clears the
 request in step with the reset that the core sees, so the core never loads a word that the
-register port did not send. Release 1.0 has neither guard (*Kourou-RSD interface*, Requests
-that meet).
+register port did not send.
+
+The counter read's holding register crosses the other way and is guarded in the same way. A
+core reset clears the synchronized read request, the read acknowledge and ``register_active``
+in no set order, so a comparison of them can rise as the reset asserts. The core therefore
+loads the holding register a cycle after a request edge arrives, from a load enable held in a
+flop of its own, which the core reset can only clear, and the edge that loads it also toggles
+the acknowledge. The holding register has no reset and changes at no other edge, so a read
+that the register port returns after the assertion returns the value that the core captured.
+Release 1.0 has none of these guards (*Kourou-RSD interface*, Requests that meet).
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` come from flops cleared by the
 synchronized reset of their domain. No port therefore accepts a transfer while the logic
@@ -1446,6 +1454,27 @@ times more at the sixth, where it must read 0. ``make status-edge-bench`` runs i
 and low-power sources, and ``make status-edge-bench-test`` on the 1.1 RTL with the core loading a
 request edge in the cycle in which it arrives (``tests/cases/config_load_unconfirmed``), where
 every run must fail at the fifth edge.
+
+Core reset at a counter read
+----------------------------
+
+The same bench then takes a counter read across a core reset, the case that a zero-delay
+simulation of the ports alone resolves one way. It closes three short blocks of 10 bytes, so
+that BLOCKS is 3, times 24 reads of BLOCKS at drifting phases of the two clocks and prints the
+``reg_clk`` edge, counted from the first that samples ``reg_req`` high, after which ``reg_ack``
+is high. It then reads BLOCKS with the read request toggling to 1. When the register port
+enters its return state, it asserts ``rst_n`` 20 ps before the next ``clk`` edge, which comes
+before the ``reg_clk`` edge that returns the read. The reset clears the read acknowledge at
+once, and the bench holds the synchronized request and ``register_active`` at 1 until 20 ps
+after that ``clk`` edge, the order that the reset tree does not prevent. The read must be
+acknowledged at the first ``reg_clk`` edge after the assertion with the captured value, 3, and
+a read after the core's reset must return 0.
+
+``make config-reset-bench`` runs the case with the rest of the bench. ``make
+counter-read-bench-test`` runs the bench on the 1.1 RTL and on the low-power RTL with the
+counter read's mend taken back (``scripts/run_bench.sh --revert eco/counter_read.patch``),
+where both runs of each must fail with the read returning 0, the counter that the reset
+cleared.
 
 
 Layout checks
