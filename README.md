@@ -330,7 +330,8 @@ make ci
 
 This runs the model's tests, the four-state reset check in Icarus, the reset and CONFIG
 handshake bench (also with the STATUS timing of release 1.4), the directed bench of a
-register-port reset at a CONFIG send and the counter bank's unit bench with their failing cases, `signoff run --only
+register-port reset at a CONFIG send and of a core reset at a counter read and the counter
+bank's unit bench with their failing cases, `signoff run --only
 lock,design,bench,coverage,mutants` (the bench, its coverage of the RTL and the mutants), the
 same lock, design and bench items of the release 1.1 configuration on the patched copy, the
 failing case of the ECO's swept-cell list check, the flow through global placement with the
@@ -397,6 +398,7 @@ at exactly 7.692 ns, which fails (Open items).
 | `reset-bench`, `reset-bench-test` | each reset at its minimum length in each cycle of a CONFIG transfer, and an access in the first cycle after it ends (`tests/bench/`) |
 | `status-edge-bench`, `status-edge-bench-test` | STATUS bit 1 after a CONFIG write, read at the ports at the fifth and sixth `reg_clk` edge after the acknowledge (the reset and CONFIG handshake bench with `+status_edge=6`), on the 1.1 and low-power RTL; the failing case loads a request edge without the core's confirmation |
 | `config-reset-bench`, `config-reset-bench-test` | a register-port reset at the edge of a CONFIG send, with the held word forced to a mixture that fails the field check and `register_active` held a cycle late, on the 1.1 and low-power RTL; the failing case is the 1.1 RTL without the crossing's mend |
+| `config-reset-bench`, `counter-read-bench-test` | in the same bench, a core reset asserted 20 ps before a `clk` edge as the register port returns a counter read, with the acknowledge cleared before the synchronized request and `register_active`; the failing cases are the 1.1 and low-power RTL without the counter read's mend |
 | `unit-counters`, `unit-counters-test` | FAILED_BLOCKS and the other counters past 2^16 in a unit bench of `counter_bank` |
 
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make release` then applies
@@ -416,8 +418,8 @@ the release bars in a run of its own, since the command does not record in a rel
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `views/` | committed hand-off views (LEF, Liberty, SDC) of 1.0, written by `make views`, of 1.1 under `views/1.1/`, written by `make eco-views`, and of the 130 MHz grade under `views/130/`, written by `make grade-views` |
 | `grade/` | the design file of the 130 MHz grade |
-| `tests/bench/` | the reset and CONFIG handshake bench, an extra bench of every configuration, the stream benches, and the directed bench of a register-port reset at a CONFIG send, which runs on RTL alone |
-| `eco/` | the release 1.1 patches of the RTL, model and bench, the release 1.4 patch of the configuration crossing, the design file of the patched copy, and the focused mutant list |
+| `tests/bench/` | the reset and CONFIG handshake bench, an extra bench of every configuration, the stream benches, and the directed bench of a register-port reset at a CONFIG send and of a core reset at a counter read, which runs on RTL alone |
+| `eco/` | the release 1.1 patches of the RTL, model and bench, the release 1.4 patch of the configuration crossing, the release 1.5 patch of the counter read, the design file of the patched copy, and the focused mutant list |
 | `tests/formal/` | proofs behind four mutant survivors |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO's difference, layout, swept-cell and picture scripts |
 | `scripts/` | the project's own checks |
