@@ -153,6 +153,7 @@ except = [
   "_61483_",
   "_61482_",
   "_61481_",
+  "_82924_",
   "_62440_",
   "_62377_",
   "_62370_",
@@ -313,10 +314,11 @@ except = [
   "_83457_",
   "_61630_",
   "_61631_",
-  "_61626_",
   "_61627_",
+  "_61622_",
   "_61623_",
   "_61620_",
+  "_61616_",
   "_61617_",
   "_61614_",
   "_61611_",
@@ -335,7 +337,9 @@ except = [
   "_62352_",
   "_62348_",
   "_62349_",
+  "_62347_",
   "_62343_",
+  "_62344_",
   "_62342_",
   "_62338_",
   "_62337_",
@@ -345,13 +349,14 @@ except = [
   "_62322_",
   "_62325_",
   "_62319_",
+  "place10962",
   "wire19309",
   "_62312_",
   "_62302_",
   "_62303_",
-  "_62301_",
   "_62297_",
   "_62298_",
+  "_62296_",
   "_62292_",
   "_62293_",
   "_62291_",
@@ -363,11 +368,9 @@ except = [
   "_62257_",
   "_62239_",
   "_62241_",
-  "_62236_",
   "_62423_",
   "_62424_",
   "_62422_",
-  "_62220_",
   "_62227_",
   "_62212_",
   "_83417_",
@@ -388,7 +391,6 @@ except = [
   "_61548_",
   "_61636_",
   "place9828",
-  "_61625_",
   "place9829",
   "_61433_",
   "_61652_",
@@ -399,7 +401,6 @@ except = [
   "_62371_",
   "_62373_",
   "_62365_",
-  "_62358_",
   "_62359_",
   "_62357_",
   "_62360_",
@@ -416,7 +417,6 @@ except = [
   "_62311_",
   "_62285_",
   "_62286_",
-  "_62284_",
   "_62287_",
   "_62277_",
   "_62279_",
@@ -431,8 +431,7 @@ except = [
   "_62262_",
   "_62265_",
   "_62249_",
-  "place10460",
-  "place10447",
+  "load_slew19762",
   "_62421_",
   "_62415_",
   "_62416_",
@@ -449,6 +448,7 @@ except = [
   "_62390_",
   "_62380_",
   "_62381_",
+  "place10963",
   "_61497_",
   "_61496_",
   "_62436_",
@@ -466,17 +466,21 @@ except = [
   "place10964",
   "_62387_",
   "_62388_",
-  "_62386_",
   "_62389_",
-  "_62378_",
   "_62379_",
-  "_61493_",
+  "_62231_",
   "_41750_",
+  "place10958",
   "place10455",
+  "place10959",
   "_41748_",
   "_41746_",
+  "wire19763",
   "_41745_",
-  "_41744_"
+  "_62245_",
+  "_41744_",
+  "_62229_",
+  "_62230_"
 ]
 reason = "the changed registers no longer read these cells, and the ECO removes the gates that drive nothing after the rewiring"
 
