@@ -739,6 +739,10 @@ $(ECO)/final/$(TOP).odb: $(ECO)/final/inputs.sha256
 eco: $(ECO)/final/$(TOP).odb
 
 # Hand-off views of release 1.1, by the frozen views script
+# From release 1.5 its models carry non-unate arcs by input edge, as the
+# grade's and the low-power build's do: with one delay for each output edge,
+# the model check found reg_wdata[0] 56 ps more pessimistic than flat timing.
+$(ECO)/views/inputs.sha256 $(ECO)/views/$(TOP).lef: MODEL_EDGE_ARCS = 1
 $(ECO)/views/inputs.sha256: $(ECO)/final/$(TOP).odb FORCE
 	$(call stamp,$(ECO)/final/$(TOP).odb flow/kit.tcl flow/views.tcl scripts/lef_antenna.py scripts/layout_design.py constraints/func.sdc constraints/shift.sdc,$(VIEW_SETTINGS))
 
