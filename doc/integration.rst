@@ -107,6 +107,40 @@ The clock insertion delays, power and IR figures in the sections below are those
 of one ``clk`` period, which the 1.1 layout meets.
 
 
+Release 1.5 views
+-----------------
+
+Release 1.5 mends the counter read's crossing (*Kourou-RSD interface*, Requests that meet) in
+the three builds handed off, and replaces their committed views: ``views/1.1/``, ``views/130/``
+and ``views/lp/``. No port, pin shape, pin order, outline, obstruction or supply strap changes,
+and the constraint files and their values are those of each build before. A counter read takes
+one ``clk`` cycle more inside the block, which shows at the ports as ``reg_ack`` after the
+seventh ``reg_clk`` edge (*Kourou-RSD interface*, Register port). By a comparison of the
+committed files with those of release 1.4, taking each Liberty table's first entry:
+
+* 1.1 ECO: the LEF is byte for byte the same. The ECO is made again from the same 1.0 final
+  database and adds 604 cells (1.4: 588), and its models now carry non-unate arcs by input
+  edge, as the grade's and the low-power build's do. At the slow corner the largest ``reg_*``
+  input setup arc is 2.264 ns (1.4: 2.226 ns, on ``reg_addr[4]``) and the largest reset
+  recovery arc 3.264 ns (2.447 ns, on ``rst_n``); the stream arcs are unchanged within 1 ps.
+  41 of the 111 pins have an arc that moved by more than 20 ps.
+* 130 MHz grade: built again from synthesis, so every arc was measured again. At the slow
+  corner the largest stream input setup arc is 1.753 ns (1.4: 1.966 ns, on ``s_axis_tvalid``),
+  the largest stream clock-to-output arc 3.281 ns (2.944 ns, on ``s_axis_tready``), the largest
+  ``reg_*`` input setup arc 1.900 ns (1.444 ns) and the largest reset recovery arc 2.086 ns
+  (2.447 ns); 97 of the 111 pins have an arc that moved by more than 20 ps. In the LEF only the
+  antenna gate areas of 17 input pins differ.
+* Low-power build: built again from synthesis. At the slow corner the largest stream input
+  setup arc is 2.002 ns, on ``s_axis_tdata[1]`` (1.4: 1.606 ns, on ``s_axis_tvalid``), the
+  largest stream clock-to-output arc 3.880 ns (3.386 ns, on ``s_axis_tready``), the largest
+  ``reg_*`` input setup arc 2.347 ns (1.619 ns) and the largest reset recovery arc 4.289 ns
+  (3.157 ns); 97 of the 111 pins have an arc that moved by more than 20 ps. In the LEF only the
+  antenna figures of 23 input pins differ. The SDC's ``-reference_pin`` of each budget names
+  another register in each build; the budgets are the same.
+
+Every one of these arcs stays inside the budgets of *Kourou-RSD specification*, Port budgets
+and limits, as the slack check of each build's sign-off shows.
+
 Release 1.4 views
 -----------------
 
@@ -151,23 +185,22 @@ committed under ``views/130/``. ``make grade-finish`` builds its layout and GDS.
 
 What differs from the 1.0 views, by a comparison of the committed files:
 
-* LEF: only the antenna gate areas of 15 input pins (``reg_addr[4]``, six ``reg_wdata`` bits,
-  ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_en`` and five ``scan_in`` bits), because another
-  cell sits behind each. ``s_axis_tvalid`` and ``s_axis_tlast`` each reach 0.2132 um2 of gate
-  on Metal3 (1.0: 0.1807 and 0.7254 um2). Pin shapes, layers, order and obstructions are the
-  same.
+* LEF: only the antenna gate areas of 15 input pins (``reg_addr[4]``, ten ``reg_wdata`` bits,
+  ``s_axis_tlast``, ``scan_en``, ``scan_in[0]`` and ``scan_mode``), because another cell sits
+  behind each. ``s_axis_tlast`` reaches 0.3146 um2 of gate on Metal3 (1.0: 0.7254 um2). Pin
+  shapes, layers, order and obstructions are the same.
 * SDC: ``clk`` has a period of 7.692 ns and a setup uncertainty of 0.231 ns. The stream inputs
   and ``m_axis_tready`` have 3.077 ns, the stream outputs and ``s_axis_tready`` 3.462 ns, and
   ``rst_n``, ``reg_rst_n`` and the crossings between the clocks are bounded by 7.692 ns. The
   register port and ``shift`` are as in 1.0.
 * Liberty: every arc was measured again on the new layout. Taking each table's first entry, at
-  the slow corner the largest stream input setup arc is 1.966 ns (1.0: 1.875 ns, on
-  ``s_axis_tvalid``), the largest stream clock-to-output arc 2.944 ns (3.435 ns), the largest
-  ``reg_*`` input setup arc 1.444 ns (2.038 ns) and the largest reset recovery arc 2.447 ns
+  the slow corner the largest stream input setup arc is 1.753 ns (1.0: 1.875 ns, on
+  ``s_axis_tvalid``), the largest stream clock-to-output arc 3.281 ns (3.435 ns), the largest
+  ``reg_*`` input setup arc 1.900 ns (2.038 ns) and the largest reset recovery arc 2.086 ns
   (2.262 ns).
 * Pin capacitance: each data input whose loads lie far from its pin has a buffer beside the pin
-  (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0057 pF and
-  ``s_axis_tlast`` 0.0076 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
+  (*Kourou-RSD specification*, 130 MHz grade), so ``s_axis_tvalid`` is 0.0061 pF and
+  ``s_axis_tlast`` 0.0078 pF at the slow corner (1.0: 0.0060 and 0.0416 pF). The buffer's delay
   is inside the block's setup arc.
 * Model accuracy: each non-unate arc of a cell inside the block (a mux select, an XOR input) is
   carried into the models with the delays of each input edge, where the 1.0 and 1.1 models take
@@ -199,11 +232,11 @@ nominal extraction, are these (min, mean and max, ns):
      - 1.861, 1.869, 2.013
      - 0.811, 0.817, 0.871
 
-Power scales with the clock. On the workload run the grade draws 36.22 mW (1.1: 32.64 mW), of
-which 10.83 mW is the clock tree (10.05 mW) and 5.26 mW the SRAMs (4.67 mW), so the supply
-current at 1.2 V is about 30.2 mA (27.2 mA). Its static IR drop is 0.046% (0.55 mV), against
+Power scales with the clock. On the workload run the grade draws 36.73 mW (1.1: 32.65 mW), of
+which 11.20 mW is the clock tree (10.05 mW) and 5.27 mW the SRAMs (4.67 mW), so the supply
+current at 1.2 V is about 30.6 mA (27.2 mA). Its static IR drop is 0.045% (0.54 mV), against
 0.036% for 1.1, and stays far inside the 3% that your grid shares with it. These figures are
-those of the release 1.4 build (*Release 1.4: the configuration crossing's mend*), as in the
+those of the release 1.5 build (*Release 1.5: the counter read's holding register*), as in the
 README's targets table.
 
 
@@ -223,19 +256,19 @@ order, the supply straps and the keep-out. The block still needs no TopMetal2.
 
 What differs from the 1.1 views:
 
-* Power and supply current: 20.13 mW on the workload run at the typical corner (1.1:
-  32.64 mW), 16.8 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.38 mW and the
-  SRAMs 1.01 mW; 24.68 mW (20.6 mA) in the steady-state window (1.1: 39.63 mW). These are the
-  figures of the release 1.4 build (run record *Release 1.4: the configuration crossing's
-  mend*).
-* Clock arcs in the models: the tree is built for the 0.35 ns spread limit (0.314 ns on the
+* Power and supply current: 20.36 mW on the workload run at the typical corner (1.1:
+  32.65 mW), 17.0 mA at 1.2 V (1.1: 27.2 mA), of which the clock tree draws 6.57 mW and the
+  SRAMs 1.01 mW; 24.92 mW (20.8 mA) in the steady-state window (1.1: 39.63 mW). These are the
+  figures of the release 1.5 build (run record *Release 1.5: the counter read's holding
+  register*).
+* Clock arcs in the models: the tree is built for the 0.35 ns spread limit (0.291 ns on the
   routed build), with clock gates on 13 more banks and some gates fed from earlier branches, so
   every clock-related arc of the models moves. ``make check-model`` finds every compared port
   within 4 ps of flat timing in the judged columns.
 * Pin antenna areas: the antenna repair of this layout puts diodes on other input pins than
   the 1.1 layout's, and some input buffers have other sizes, so the pins' antenna figures
   differ; they are written in ``views/lp/kourou_rsd.lef``.
-* Logic and area: 49,373 cells at synthesis (1.1: 46,740), 4,986 flops (4,579) and 48 clock
+* Logic and area: 49,420 cells at synthesis (1.1: 46,611), 4,987 flops (4,580) and 48 clock
   gates (19), from the word registers of the stream units, their flush sequencers and the
   new gates.
 

@@ -247,8 +247,8 @@ proc mode_derates {mode} {
 # 21 ps. Each unconditional non-unate IOPATH is therefore written again as two
 # IOPATHs, one for each input edge, with the delays that this session computed
 # for that edge's arcs; OpenSTA's SDF reader puts each on its own edge's arcs.
-# Only the 130 MHz grade does this (MODEL_EDGE_ARCS=1): the released views keep
-# the SDF as write_sdf gives it.
+# The 130 MHz grade, the low-power build and the 1.1 ECO do this
+# (MODEL_EDGE_ARCS=1); the 1.0 views keep the SDF as write_sdf gives it.
 proc split_nonunate_arcs {file} {
   # Read each unconditional non-unate arc's early and late delay by edges
   set arcs {}

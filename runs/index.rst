@@ -491,3 +491,39 @@ run by hand on the same inputs as make would give them. The layout picture
      - 0
      - 0
      - 899,164
+   * - Release 1.5: the counter read's holding register, 1.1 ECO with one delay per output edge in its models
+     - c60493b
+     - ``make eco-signoff`` stopped at the model check (``reg_wdata[0]`` +56 ps)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 858,560
+   * - Release 1.5: the counter read's holding register, 1.1 ECO
+     - c76145f
+     - whole run (SIGNOFF OPEN, equiv ``tool:`` row) and release run
+     - +1.227
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 858,560
+   * - Release 1.5: the counter read's holding register, 130 MHz grade
+     - a3adde8
+     - whole and release sign-off runs (SIGNOFF PASS)
+     - +0.800
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 857,449
+   * - Release 1.5: the counter read's holding register, low-power build
+     - a3adde8
+     - whole and release sign-off runs (SIGNOFF PASS)
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 899,790

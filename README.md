@@ -20,48 +20,53 @@ Release 1.2 adds a 130 MHz grade of the 1.1 block, built afresh for a 7.692 ns `
 outline and pins (see Release 1.2). Release 1.3 adds a low-power build of the 1.1 block at
 115 MHz, which draws about 20 mW on the workload against 1.1's 32.6 mW (see Release 1.3).
 Release 1.4 mends the configuration crossing, so that a register-port reset can no longer leave
-the core with a configuration word that was never sent, and makes the three builds handed off
-again with the mend: the 1.1 ECO, the grade and the low-power build (see Release 1.4).
+the core with a configuration word that was never sent, and release 1.5 the counter read, so that
+a core reset can no longer change a read's value while the register port returns it. Each made
+the three builds handed off again with its mend: the 1.1 ECO, the grade and the low-power build
+(see Release 1.4 and Release 1.5).
 
 ## Targets and results
 
 The measured figures of 1.0 are those of its release run from a clean checkout of commit 65cc088
-(*Release 1.0*). The other three columns are the builds handed off from release 1.4 on, each
-with the configuration crossing's mend: the 1.1 ECO, the 130 MHz grade and the low-power build,
-built in one working tree from the commits that *Release 1.4: the configuration crossing's
-mend* names, the last of them 9559083. The figures of their first releases (1.1, 1.2 and
-1.3) are in their run records. The grade's period, stream budgets, spread limit and lead window
+(*Release 1.0*). The other three columns are the builds handed off from release 1.5 on, each
+with the configuration crossing's and the counter read's mends: the 1.1 ECO, the 130 MHz grade
+and the low-power build, built in one working tree from the commits that *Release 1.5: the
+counter read's holding register* names. The grade's and the low-power build's figures come from
+the whole runs of `make signoff` at commit a3adde8, the ECO's from `make eco-signoff` at commit
+c76145f. The figures of their first releases (1.1, 1.2 and 1.3) and of release 1.4 are in their
+run records. The grade's period, stream budgets, spread limit and lead window
 are its own, and the rest of its column is held to the same specification.
 
-| Target | Specification | Release 1.0 | 1.1 at 115 MHz (release 1.4 ECO) | 130 MHz grade (release 1.4 build) | Low-power (release 1.4 build) | Check |
+| Target | Specification | Release 1.0 | 1.1 at 115 MHz (release 1.5 ECO) | 130 MHz grade (release 1.5 build) | Low-power (release 1.5 build) | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | cycles per codeblock, depth 8, sustained | at most 2,040 | 2,040 | 2,040 | 2,040 (registers at 7.70 ns) | 2,040 | bench `test=workload` |
 | codeword retries per codeblock | at least 2 | 2 | 2 | 2 | 2 | bench `test=workload` |
 | correction latency, every lane | at most 10 cycles | 8 on all four lanes | 8 | 8 | 8 | bench `test=latency` |
-| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,740 at synthesis | 46,740 at synthesis | 49,373 at synthesis (from the word registers, flush sequencers and gates) | size |
-| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +0.989 ns (`func`, slow, the FAILED_BLOCKS counter) | +0.617 ns (`func`, slow, `s_axis_tvalid`) | +0.808 ns (`func`, slow, `s_axis_tvalid`) | slack |
-| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.087 ns (fast) | +0.084 ns (fast) | +0.080 ns (fast) | slack |
+| cells | at most 64,000 (46,318 planned, *Trial synthesis of the full-size RTL*) | 46,523 at synthesis | 46,611 at synthesis | 46,611 at synthesis | 49,420 at synthesis (from the word registers, flush sequencers and gates) | size |
+| setup slack, every mode and corner | at least 0 ns | +1.224 ns (`func`, slow) | +1.227 ns (`func`, slow, `s_axis_tvalid`) | +0.800 ns (`func`, slow, `s_axis_tvalid`) | +0.764 ns (`func`, slow, `scan_in[0]`) | slack |
+| hold slack, every mode and corner | at least 0 ns | +0.088 ns (fast) | +0.088 ns (fast) | +0.080 ns (fast) | +0.081 ns (fast) | slack |
 | slew, capacitance, fanout | 1.2 ns, Liberty limits, 8 | no pin over | no pin over | no pin over | no pin over | electrical |
-| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 86 ps | 132 ps | clocks |
-| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.218 ns (0.242 ns) | 0.177 ns (0.198 ns); at most 0.30 ns | 0.314 ns (0.331 ns by sign-off's skew) | `make clock-tree` |
-| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.11 to 1.21 ns, inside 0.793 to 3.961 ns derived on its layout | 1.06 to 1.17 ns, inside 0.883 to 3.921 ns derived on its layout | `make clock-tree` |
+| clock-pin slew, typical corner | at most 150 ps | 89 ps | 89 ps | 94 ps | 129 ps | clocks |
+| `clk` register arrival spread, slow corner | at most 0.35 ns (grade 0.30 ns) | 0.219 ns (0.243 ns by sign-off's skew) | 0.218 ns (0.242 ns) | 0.263 ns (0.274 ns); at most 0.30 ns | 0.291 ns (0.310 ns by sign-off's skew) | `make clock-tree` |
+| SRAM clock lead, slow corner | inside the derived window (1.0: 0.63 to 3.58 ns) | 1.13 to 1.20 ns | 1.13 to 1.20 ns | 1.10 to 1.21 ns, inside 0.812 to 3.970 ns derived on its layout | 1.07 to 1.21 ns, inside 0.784 to 4.066 ns derived on its layout | `make clock-tree` |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | drc, lvs, antenna |
-| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.046% (0.55 mV) | 0.030% (0.35 mV) | ir |
-| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.135 of the limit (Metal1) | 0.117 of the limit (Metal1) | `make current-density` |
-| power on the workload run | reported | 32.5 mW | 32.64 mW; 39.63 mW in steady state | 36.22 mW (clock tree 10.83 mW) | 20.13 mW (clock tree 6.38 mW, SRAMs 1.01 mW), goal 28.0 mW; 24.68 mW in steady state (1.1: 39.63 mW) | power |
-| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.4% at the floorplan (reported against 54%), 63.8% final (at most 70%) | 56.7% at the floorplan, 66.2% final | `make utilization` |
+| static IR drop | within 3% | 0.036% (0.44 mV) | 0.036% (0.44 mV) | 0.045% (0.54 mV) | 0.049% (0.59 mV) | ir |
+| supply current density | within the LEF's DC limits | at most 0.126 of the limit (Metal1) | 0.126 | 0.168 of the limit (Metal1) | 0.244 of the limit (Metal1) | `make current-density` |
+| power on the workload run | reported | 32.5 mW | 32.65 mW; 39.63 mW in steady state | 36.73 mW (clock tree 11.20 mW) | 20.36 mW (clock tree 6.57 mW, SRAMs 1.01 mW), goal 28.0 mW; 24.92 mW in steady state (1.1: 39.63 mW) | power |
+| utilization over the core less the keep-out | 54% at the floorplan | 54.3% at the floorplan, 63.7% final | 64.0% final | 54.4% at the floorplan (reported against 54%), 63.9% final (at most 70%) | 56.8% at the floorplan, 66.2% final | `make utilization` |
 | die area | at most 2,090,000 um2, 1.4:1 | 2,089,273 um2, 1,711.20 x 1,220.94 um | the same | the same die, pins and straps | the same die, pins and straps (frozen passes) | goals, placement |
-| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 98.9% | 99.1%, 98.9% | 99.2% of lines, 97.8% of branches | coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0% with the STATUS timing check, which catches the whole run's survivor of the new confirmation term (93.3% without it) | 96.7% and 90.0% with the STATUS timing check (93.3% without it), as on 1.1 | 93.3% and 90.0%, the survivors of release 1.3 | mutants |
-| final netlist against the synthesis | equal | proved | 79 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | proved | equiv |
-| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 114 of 15,012 points by 20,000 random cycles | proved, 112 of 15,012 points by 20,000 random cycles | proved, 113 of 16,130 points by 20,000 random cycles | rtl |
+| RTL coverage, all bench runs | at least 90% of lines and branches | 99.0% of lines, 98.7% of branches | 99.1%, 99.0% | 99.1%, 99.0% | 99.2% of lines, 97.9% of branches | coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0%, three survivors | 96.7% and 90.0%, survivors 20, 94 and 108 of every earlier release (93.3% by the locked bench alone) | 96.7% and 90.0%, as on 1.1 | 93.3% and 90.0%, survivors 15, 16 and 95: the changes of the low-power draw's survivors 11 and 12 and of 1.1's survivor 94 | mutants |
+| final netlist against the synthesis | equal | proved | 82 Chien lane registers undecided (pending, `tool:`); `make eco-prove` proves them | proved | proved | equiv |
+| final netlist against the RTL | equal | proved, 116 of 14,910 points by 20,000 random cycles | proved, 111 of 15,015 points by 20,000 random cycles | proved, 109 of 15,015 points by 20,000 random cycles | proved, 112 of 16,133 points by 20,000 random cycles | rtl |
 | hand-off views against a clean build | equal | equal | equal | equal | equal | rebuilt |
-| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 3 ps | within 1 ps (model arcs by input edge) | within 4 ps (model arcs by input edge) | `make check-model` |
+| Liberty models against flat timing | within 20 ps per port | within 2 ps | within 2 ps (model arcs by input edge) | within 1 ps (model arcs by input edge) | within 4 ps (model arcs by input edge) | `make check-model` |
 | control outputs known after reset | none unknown | none unknown | none unknown, on the RTL and the final netlist | none unknown, on the RTL and the final netlist, in Icarus and resolved | none unknown on the RTL and on the final netlist, in Icarus and resolved | `make four-state`, `make eco-four-state`, `make four-state-resolve` |
 | register-port reset at a CONFIG send | the core holds no word that was not sent (*Kourou-RSD interface*, Requests that meet) | not met (the fault that release 1.4 mends) | met: the directed bench passes, and fails without the mend | met (same sources as 1.1) | met: the directed bench passes on its RTL | `make config-reset-bench` |
-| ECO: cells moved, cells added | none; at most 746 | | 0; 588 (359 removed, 0 resized, 1,073 nets rerouted) |  |  | frozen, goals |
-| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 574, 5 x 573, 572, 568 | 3 x 573 + 5 x 572 | 2 x 624 + 6 x 623, shift passes | `final-floorplan`, `scan-shift` |
-| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 20.9 minutes, beside two layout builds |  |  | `make eco` |
+| core reset as a counter read is returned | the read returns the captured value (*Kourou-RSD interface*, Requests that meet) | not met (the fault that release 1.5 mends) | met: the directed case passes, and fails without the mend | met (same sources as 1.1) | met: the directed case passes, and fails without the mend | `make config-reset-bench`, `make counter-read-bench-test` |
+| ECO: cells moved, cells added | none; at most 746 | | 0; 604 (363 removed, 0 resized; the ECO stage rerouted 1,075 nets) |  |  | frozen, goals |
+| scan chains | eight, equal within ten flops | 569 + 7 x 568 | 574, 6 x 573, 568 | 4 x 573 + 4 x 572 | 3 x 624 + 5 x 623, shift passes | `final-floorplan`, `scan-shift` |
+| ECO: 1.0 final database to the ECO's GDS, 8 threads | within 30 minutes | | 18.9 minutes, beside two layout builds |  |  | `make eco` |
 
 The run records are in `runs/`, with a table of all runs in `runs/index.rst`. The figures of
 the release runs are kept in `runs/signoff.csv`, rows `kourou_rsd` for 1.0,
@@ -259,10 +264,9 @@ bench are locked.
   `register_active` is still 1, and acknowledges only what it loaded (*Kourou-RSD
   specification*, Resets). A transfer takes one `reg_clk` cycle and one `clk` cycle more:
   STATUS bit 1 reads 0 from the sixth `reg_clk` edge after the acknowledging edge (before: the
-  fourth or fifth). The held words of the counter read were read with the same question and are
-  not changed. A register-port reset can change `read_select` as the core captures on the
+  fourth or fifth). A register-port reset can change `read_select` as the core captures on the
   cleared read request, but the register port returns no value captured before the reset
-  ended, and `read_holding` has no reset and changes only at a request edge.
+  ended. The holding register of the counter read was left as it was; release 1.5 mends it.
 - `tests/bench/config_reset_tb.sv`, run by `make config-reset-bench` on the 1.1 and low-power
   RTL in `make ci` and in the checks of each build, forces that meeting. It fails on the 1.1 RTL
   with the patch taken back (`make config-reset-bench-test`: both runs fail, the core holding
@@ -304,6 +308,71 @@ run record *Release 1.4: the configuration crossing's mend* names the commit of 
 - CI passed on f3a9f0e in 4,051 s on a machine shared with two layout builds and four sign-off
   runs, on 3391852 in 3,066 s beside the low-power build and three sign-off runs, and on
   a3c81c9 in 2,817 s with nothing else running.
+
+## Release 1.5
+
+Release 1.5 mends the counter read's crossing in every build handed off: release 1.1 at
+115 MHz, the 130 MHz grade and the low-power build. The holding register `read_holding`, which
+the register port takes into `reg_rdata`, has no reset and loaded whenever the synchronized read
+request differed from the read acknowledge while `register_active` was 1. A core reset clears
+those three flops in no set order, so a reset asserted just before a `clk` edge, as the register
+port returned a read, could reload the holding register from the counters that the same reset
+was clearing, and the read could return a mixture of the captured value, the counter and 0.
+Release 1.0 keeps the fault; its RTL and bench are locked.
+
+- `eco/counter_read.patch`, applied after the configuration crossing's mend, makes `capture` a
+  flop of `counter_bank` that the core reset can only clear. It is the holding register's only
+  load enable, it is 1 for one `clk` cycle after a request edge is seen, and the edge that loads
+  the holding register also toggles the acknowledge (*Kourou-RSD specification*, Resets). In
+  the low-power build the holding register's clock gate takes the flop as its enable
+  (`lp/clock_gates.patch`, rebased on the mend). A counter read takes one `clk` cycle more:
+  `reg_ack` is high after the seventh `reg_clk` edge that samples `reg_req` high, at 115 and
+  130 MHz (before: the sixth or seventh).
+- `read_select`, the other word of the read, changes only at a `reg_clk` edge that issues a
+  read, and `config_word` is loaded by the flop of release 1.4; neither is changed.
+- The directed bench `tests/bench/config_reset_tb.sv` gained the case (*Kourou-RSD
+  specification*, Core reset at a counter read). It passes on the 1.1 and low-power RTL, and
+  `make counter-read-bench-test` shows both runs failing on each without the mend, with the
+  read returning 0 instead of the captured 3.
+- The crossing entries of `counters.read_holding` (and of `read_select`) in each sign-off
+  configuration give the reasons that hold now; the 1.0 configuration's entry names the fault.
+- The 1.1 ECO's models now carry non-unate arcs by input edge (`MODEL_EDGE_ARCS=1`), as the
+  grade's and the low-power build's do, since the model check of the new ECO found
+  `reg_wdata[0]` 56 ps more pessimistic than flat timing with one delay for each output edge.
+
+The build started from the release 1.4 build folder, and each stage was redone where the
+content of its inputs changed: the 1.0 build was current, the 1.1 ECO was made again from the
+1.0 final database, and the grade and the low-power build were built again from synthesis
+(run record *Release 1.5: the counter read's holding register*, which names the commit of each
+step). One `make signoff SIGNOFF_FLAGS=--record` at commit a3adde8 signed off 1.0, the grade
+and the low-power build, and stopped in the 1.1 part at the ECO's swept-cell list check, whose
+list was that of release 1.4. After `make eco-except` (c60493b) and the models by input edge
+(c76145f), `make eco-signoff SIGNOFF_FLAGS=--record` ran the rest of it at c76145f. The
+release runs followed.
+
+- The 1.0 whole run gave SIGNOFF PASS, 30 checks, with the record check set aside by
+  `--record`; its rows of `runs/signoff.csv` came out unchanged. Its final database and views
+  are those of every earlier release.
+- The 1.1 ECO adds 604 cells and removes 363 (sign-off's count; goal at most 746), moves and
+  resizes none, and the ECO stage rerouted 1,075 nets; from the 1.0 final database to the GDS
+  took 18.9 minutes beside two layout builds. Its whole run gave SIGNOFF OPEN, 30 passed, with
+  equiv open on its `tool:` row (82 registers undecided, all among the 90 that `make eco-prove`
+  proves), and `make eco-release` SIGNOFF FAIL on equiv alone, 31 passed, record 18 of 18.
+  Setup +1.227 ns, hold +0.088 ns, 32.65 mW (39.63 mW in steady state), `clk` spread
+  0.218 ns.
+- The grade's whole run gave SIGNOFF PASS (31 checks) and `make grade-release` SIGNOFF PASS (32
+  checks, record 18 of 18). Setup +0.800 ns (`s_axis_tvalid`), hold +0.080 ns, 36.73 mW, `clk`
+  spread 0.263 ns against its 0.30 ns.
+- The low-power build's whole run gave SIGNOFF PASS (31 checks), equiv and rtl outright, and
+  `make lp-release` SIGNOFF PASS (32 checks, record 18 of 18). 20.36 mW on the workload (goal
+  28.0 mW) and 24.92 mW in steady state, setup +0.764 ns, hold +0.081 ns, `clk` spread
+  0.291 ns.
+- Every own check of the three builds passed with its failing case, the directed bench and
+  `counter-read-bench-test` among them. The mutants of the ECO and the grade left survivors 20,
+  94 and 108 of every earlier release (96.7% and 90.0%); those of the low-power build left 15,
+  16 and 95 (93.3% and 90.0%), the changes of the low-power draw's survivors 11 and 12 and of
+  1.1's survivor 94.
+- CI passed on 8195b37 in 3,053 s beside the grade and low-power layout builds.
 
 ## RTL freeze
 
@@ -431,29 +500,34 @@ the release bars in a run of its own, since the command does not record in a rel
 - `make ci` also builds the low-power build through placement; it took 27 minutes on commit
   75725bd, 67 minutes on a loaded machine, 27 minutes on commit 1a7f387 beside the release
   build, 68 and 51 minutes on f3a9f0e and 3391852 beside the release 1.4 builds and sign-off
-  runs, and 47 minutes on a3c81c9 alone (aim 20). Release 1.4 added six bench builds to it (the
-  directed bench and the STATUS timing, each on two RTL copies and a failing case).
+  runs, 47 minutes on a3c81c9 alone, and 51 minutes on 8195b37 beside two layout builds (aim
+  20). Release 1.4 added six bench builds to it (the directed bench and the STATUS timing, each
+  on two RTL copies and a failing case), and release 1.5 two more (the counter read's failing
+  case on two RTL copies).
 - The register port's half of the release 1.4 mend, that the held word changes only at the
   edge that toggles the request, rests on its enable being a flop that the reset can only
   clear. A zero-delay simulation cannot show it failing, so no test covers it; the directed
   bench covers the core's half.
-- The whole and release runs of the release 1.4 ECO and grade ran before their configurations
-  gave the reset bench `+status_edge=6`; their bench, gate-level, coverage and mutant checks
-  were run again with it (run record *Release 1.4: the configuration crossing's mend*).
+- The counter read's directed case needs its force: a zero-delay simulation applies a reset
+  to every flop at once, so without the force the case would pass on the unmended RTL too.
+- The release 1.5 sign-off is one `make signoff` at a3adde8 for 1.0, the grade and the
+  low-power build, and `make eco-signoff` at c76145f for the ECO, after the ECO's swept-cell
+  list and model views were renewed (run record *Release 1.5: the counter read's holding
+  register*).
 
 Two rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
 
-- `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 79 Chien lane value
+- `kourou_rsd_eco:equiv:registers`, a `tool:` row. Sign-off's equiv leaves 82 Chien lane value
   registers undecided when it compares the ECO's final netlist with the synthesis of the
   patched RTL. Their RTL is unchanged, but the flat synthesis of the patched RTL restructured
   their Galois-field logic, and the command's SAT budget decides no more. `make eco-prove`
-  stands in: it proves with ABC's &cec that each of the 89 registers that the ECO keeps on
-  random patterns (the 79 among them) has the same next state in the 1.0 and 1.1 syntheses.
+  stands in: it proves with ABC's &cec that each of the 90 registers that the ECO keeps on
+  random patterns (the 82 among them) has the same next state in the 1.0 and 1.1 syntheses.
   The ECO keeps their 1.0 cells, which the 1.0 equiv proved equal to the 1.0 synthesis, and the
   rtl check of the ECO configuration (final netlist against the patched RTL) passes. The whole
   run of release 1.1 is therefore SIGNOFF OPEN, and its release run SIGNOFF FAIL. The row was
-  tried again with `signoff` 1.6d in the release 1.4 ECO, which leaves 79 registers undecided
-  (78 in every earlier ECO build).
+  tried again with `signoff` 1.6d in the release 1.5 ECO, which leaves 82 registers undecided
+  (79 in the release 1.4 ECO, 78 in every earlier ECO build).
 - `grade-phase-sweep`, the grade's own key. The locked bench's registers run cannot run at
   exactly 7.692 ns: its phase sweep waits 40 `reg_clk` cycles for an edge in each of eight
   windows of an eighth of the `clk` period, and at 7.692 ns the two clocks' phases repeat every
@@ -462,11 +536,12 @@ Two rows stand in `signoff/pending`, for release 1.1 and the 130 MHz grade:
   keeps the exact-period run, which fails. The bench is locked, so it is not changed.
 These are known weaknesses of the checks as run:
 
-- The 1.0 and 1.1 Liberty models are written from a delay file that holds a non-unate arc (a
-  mux select, an XOR input) as one delay for each output edge, that of one input edge alone, so
-  a path through such a cell can read slower or faster than in flat timing. Their model checks
-  find every compared port within 2 ps, but arcs that are not the worst of their port were not
-  compared. The grade's models split those arcs by input edge.
+- The 1.0 Liberty models are written from a delay file that holds a non-unate arc (a mux
+  select, an XOR input) as one delay for each output edge, that of one input edge alone, so a
+  path through such a cell can read slower or faster than in flat timing. Their model check
+  finds every compared port within 2 ps, but arcs that are not the worst of their port were not
+  compared. The models of the grade, of the low-power build and, from release 1.5, of the 1.1
+  ECO split those arcs by input edge.
 - `four-state-resolve` replays the inputs of the Icarus run, so the bench's steps after an
   output that Icarus never saw are not run, takes the unknown inputs of a cone as independent
   and leaves cones of more than 20 unknown inputs undecided. It runs on the grade and the
@@ -483,7 +558,7 @@ These are known weaknesses of the checks as run:
 - The pin buffers of the grade are added only to data inputs whose loads lie more than 50 um
   from the pin after placement; the 115 MHz releases keep `s_axis_tlast` with its one load
   360 um from the pin (0.0416 pF).
-- Release 1.1: the ECO difference keeps the 91 lane registers that its SAT sweep leaves
+- Release 1.1: the ECO difference keeps the 90 lane registers that its SAT sweep leaves
   undecided on random patterns; only `make eco-prove`, not sign-off, proves them. The focused
   mutant draw leaves three survivors, which sign-off still counts: bit 16 of the FAILED_BLOCKS
   increment (15), which the counter bank's unit bench kills but which the draw cannot run, and
