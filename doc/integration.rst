@@ -119,8 +119,8 @@ seventh ``reg_clk`` edge (*Kourou-RSD interface*, Register port). By a compariso
 committed files with those of release 1.4, taking each Liberty table's first entry:
 
 * 1.1 ECO: the LEF is byte for byte the same. The ECO is made again from the same 1.0 final
-  database and adds 604 cells (1.4: 588), and its models now carry non-unate arcs by input
-  edge, as the grade's and the low-power build's do. At the slow corner the largest ``reg_*``
+  database and adds 607 cells by the ECO stage's count (1.4: 588), and its models now carry
+  non-unate arcs by input edge, as the grade's and the low-power build's do. At the slow corner the largest ``reg_*``
   input setup arc is 2.264 ns (1.4: 2.226 ns, on ``reg_addr[4]``) and the largest reset
   recovery arc 3.264 ns (2.447 ns, on ``rst_n``); the stream arcs are unchanged within 1 ps.
   41 of the 111 pins have an arc that moved by more than 20 ps.
