@@ -292,5 +292,5 @@ Open
 * Repeated code: the directed bench repeats the port list and the design instance of the other
   benches, as they repeat each other, and its two timing loops (CONFIG writes and counter
   reads) each keep their own first and last edge.
-* CI passed on 8195b37 in 3,053 s beside the grade and low-power layout builds (aim 20
-  minutes).
+* CI passed on 8195b37 in 3,053 s beside the grade and low-power layout builds, and on 7d9c7c9
+  in 3,180 s with nothing else running (aim 20 minutes).

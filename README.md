@@ -372,7 +372,8 @@ release runs followed.
   94 and 108 of every earlier release (96.7% and 90.0%); those of the low-power build left 15,
   16 and 95 (93.3% and 90.0%), the changes of the low-power draw's survivors 11 and 12 and of
   1.1's survivor 94.
-- CI passed on 8195b37 in 3,053 s beside the grade and low-power layout builds.
+- CI passed on 8195b37 in 3,053 s beside the grade and low-power layout builds, and on 7d9c7c9
+  in 3,180 s with nothing else running.
 
 ## RTL freeze
 
@@ -500,8 +501,8 @@ the release bars in a run of its own, since the command does not record in a rel
 - `make ci` also builds the low-power build through placement; it took 27 minutes on commit
   75725bd, 67 minutes on a loaded machine, 27 minutes on commit 1a7f387 beside the release
   build, 68 and 51 minutes on f3a9f0e and 3391852 beside the release 1.4 builds and sign-off
-  runs, 47 minutes on a3c81c9 alone, and 51 minutes on 8195b37 beside two layout builds (aim
-  20). Release 1.4 added six bench builds to it (the directed bench and the STATUS timing, each
+  runs, 47 minutes on a3c81c9 alone, 51 minutes on 8195b37 beside two layout builds, and 53
+  minutes on 7d9c7c9 alone (aim 20). Release 1.4 added six bench builds to it (the directed bench and the STATUS timing, each
   on two RTL copies and a failing case), and release 1.5 two more (the counter read's failing
   case on two RTL copies).
 - The register port's half of the release 1.4 mend, that the held word changes only at the
